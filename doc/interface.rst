@@ -76,7 +76,7 @@ Port                  Dir  Width  Clock  Budget  Reset  Meaning
 ``<dir>_rx_data``     in   40     clk    500 ps         wavelet from the neighbour
 ``<dir>_rx_credit``   out  1      clk    500 ps  0      one pulse returns one buffer entry to the neighbour
 ``<dir>_tx_valid``    out  1      clk    500 ps  0      a wavelet is on ``<dir>_tx_data``
-``<dir>_tx_data``     out  40     clk    500 ps  none   wavelet to the neighbour
+``<dir>_tx_data``     out  40     clk    500 ps  0      wavelet to the neighbour, 0 while ``tx_valid`` is 0
 ``<dir>_tx_credit``   in   1      clk    500 ps         one pulse grants one entry of the neighbour's buffer
 ``<dir>_link_up``     out  1      clk    500 ps  0      this tile is out of reset
 ``<dir>_peer_up``     in   1      clk    500 ps         the neighbour's ``link_up``
@@ -122,7 +122,7 @@ Port                 Dir  Width  Clock       Budget  Reset  Meaning
 ``ring_in_valid``    in   1      ring_clk    5 ns           a command word is on ``ring_in_data``
 ``ring_in_data``     in   64     ring_clk    5 ns           command word from the previous tile
 ``ring_out_valid``   out  1      ring_clk    5 ns    0      a command word is on ``ring_out_data``
-``ring_out_data``    out  64     ring_clk    5 ns    none   command word to the next tile
+``ring_out_data``    out  64     ring_clk    5 ns    0      command word to the next tile
 ===================  ===  =====  ==========  ======  =====  ==============================
 
 Clocks, resets and test
@@ -197,23 +197,32 @@ granted that no wavelet has used yet (outstanding).
   route.
 - A wavelet that arrives with no credit outstanding is a protocol error of
   the neighbour. It is dropped, and no error bit is set.
-- ``<dir>_rx_credit`` is 1 only in cycles in which ``<dir>_link_up`` is 1.
+- ``<dir>_rx_credit`` is 1 only in cycles in which ``<dir>_link_up`` is 1,
+  and never more than one cycle after ``<dir>_peer_up`` falls.
 
-After ``<dir>_peer_up`` rises, the first credit pulse appears at most three
-cycles later, and pulses follow one per cycle until outstanding plus entries
-held is 8. A receiver whose own tile has just left reset holds nothing, so it
-grants exactly 8 credits. The injection receiver follows the same rules with
-``core_inj_credit``, and it starts granting at most three cycles after
-``core_inj_up`` rises.
+The first credit pulse is on ``<dir>_rx_credit`` two cycles after
+``<dir>_peer_up`` rises at the port. After this tile's own reset, with the
+peer already up, it comes one cycle after ``<dir>_link_up`` rises. Pulses then
+follow one per cycle until outstanding plus entries held is 8. A receiver
+whose own tile has just left reset holds nothing, so it grants exactly 8
+credits. The injection receiver follows the same rules with
+``core_inj_credit``, as if its peer were always up, so its first pulse comes
+one cycle after ``core_inj_up`` rises.
 
 Sender rules
 ------------
 
-- The credit counter resets to 0 and is held at 0 while ``<dir>_peer_up``
-  is 0. A credit pulse seen while ``<dir>_peer_up`` is 0 is ignored.
-- Each ``<dir>_tx_credit`` pulse adds one. Each wavelet sent takes one.
-- ``<dir>_tx_valid`` is 1 only while the counter is above 0 and
-  ``<dir>_link_up`` is 1.
+The sender's counter resets to 0, is held at 0 while ``<dir>_peer_up`` is 0,
+adds one for each ``<dir>_tx_credit`` pulse and takes one for each wavelet
+sent. A credit pulse counts only if ``<dir>_peer_up`` is 1 at the port in the
+same cycle. Seen at the ports, this means:
+
+- ``<dir>_tx_valid`` is 1 only while ``<dir>_link_up`` is 1;
+- from the cycle in which ``<dir>_peer_up`` rises, the wavelets sent never
+  outnumber the credit pulses received;
+- a wavelet can go out three cycles after the credit pulse that allows it;
+- wavelets are still sent for up to two cycles after ``<dir>_peer_up`` falls,
+  and are lost with the neighbour's reset.
 
 The core, as the sender on the injection port, must follow the same rules:
 its counter starts at 0, is held at 0 while ``core_inj_up`` is 0, counts each
@@ -442,8 +451,9 @@ Register ring
 =============
 
 The register ring is a daisy chain with one 64-bit stage per tile, on
-``ring_clk``. Every valid word that enters goes out exactly one
-``ring_clk`` cycle later, changed or not. The host loads routes, fan-ins,
+``ring_clk``. The stage registers its input and its output, so a valid word
+that is on ``ring_in_data`` in cycle *c* is on ``ring_out_data`` in cycle
+*c* + 2, changed or not. The host loads routes, fan-ins,
 priorities and descriptors, and reads state and error bits, with command
 words.
 
@@ -481,8 +491,9 @@ hop count less one, and a word with hop count 0 addresses this stage.
   out with busy = 1.
 
 A read therefore takes at least two passes, and the host repeats every
-command that returns busy. Nothing is lost silently. A read started while the
-buffer holds the data of another table or index replaces it. The data
+command that returns busy. Nothing is lost silently. Every command that the
+stage takes, write or read, frees the read buffer, so a read never returns
+data older than a write that was taken after the read started. The data
 returned is the table's content when the read was performed in the ``clk``
 domain, between the two passes.
 
@@ -594,12 +605,13 @@ While ``ring_rst_n`` is asserted or its synchroniser holds it,
 keeps routing, counting and dispatching. The ring stage, its read buffer and
 its request are cleared. The held command is not.
 
-A command that the ``clk`` side has already seen is performed whole, and only
-its acknowledge is lost. A command that it has not seen is never performed.
-A write that went out done at least one ``ring_clk`` cycle before
-``ring_rst_n`` fell has always been performed. After a ring reset the stage
-answers busy until the ``clk`` side has completed the handshake in flight,
-and then takes commands again.
+A ring reset cannot withdraw a command that the stage has taken. The request
+flop is reset only at a ``ring_clk`` edge, so the request of a taken command
+stays up for at least one ``ring_clk`` period, and the ``clk`` side sees it
+within three ``clk`` cycles. The command is then performed whole and only its
+acknowledge is lost. A command that had not been taken is never performed.
+After a ring reset the stage answers busy until the ``clk`` side has dropped
+its acknowledge, and then takes commands again.
 
 A fabric reset alone returns the ``clk`` side of the crossing to idle. If a
 command was in flight, the ``clk`` side sees the request again after its
@@ -646,9 +658,9 @@ entry or port, with their outcome.
    * - Ready falls as a task appears
      - The task holds until ready is 1 again, and transfers once.
    * - Neighbour reset and credit grant
-     - Credits that the neighbour had granted are dropped when its ``peer_up`` is seen low. After it rises, the receiver grants one credit per free entry of its own buffer, one per cycle, starting at most three cycles later. A wavelet sent before the neighbour went down is taken only if it reaches the port with ``peer_up`` still 1.
+     - Credits that the neighbour had granted are dropped when its ``peer_up`` is seen low. After it rises, the receiver grants one credit per free entry of its own buffer, one per cycle, starting two cycles later. A wavelet sent before the neighbour went down is taken only if it reaches the port with ``peer_up`` still 1.
    * - First credit after peer up
-     - No credit pulse is sent before ``link_up`` is 1, or while ``peer_up`` is 0.
+     - No credit pulse is sent before ``link_up`` is 1, nor more than one cycle after ``peer_up`` falls at the port.
    * - Two ramp copies in one cycle
      - Each lane takes one, from different inputs.
    * - Ring command while one is in flight
