@@ -1,0 +1,533 @@
+==========
+rtt design
+==========
+
+``rtt`` is the wavelet router and task trigger of one accelerator tile. Every
+tile on the wafer pairs one compute core with one ``rtt``, and the wafer holds
+about 400,000 tiles, so every square micron of this block is repeated that
+many times. The block moves 40-bit wavelets between the four mesh neighbours
+and the core, keeps the wavelets addressed to its own tile in per-handler
+queues, counts them against each handler's fan-in, and hands the core a task
+when a handler has all its inputs. It is one flat level in ASAP7 at 1.0 GHz,
+about 50,000 cells plus 16 queue banks and 2 descriptor macros.
+
+The behaviour at the ports and registers is specified exactly in the
+interface specification. This document explains how the block is built and
+where its sizes and margins come from.
+
+Data flow
+=========
+
+A wavelet enters on one of the four links or from the core's injection port.
+Its receiver registers it, looks up its tag in the route table and stores it
+with its 5-bit output mask in an 8-entry buffer. The switch sends a copy to
+every output in the mask, which may be any of the four links and the ramp
+into this tile. A link copy leaves through an output register to the
+neighbour, under credit flow control. A ramp copy goes down one of two ramp
+lanes to the arrival unit.
+
+The arrival unit takes up to two wavelets per cycle. The count bit
+decrements the handler's live count in the counter table, and the store bit
+writes the payload, with two parity bits, into the handler's queue in one of
+16 banks. When a count reaches zero the handler becomes ready. The ready
+select picks the highest-priority ready handler, the dispatch unit reads its
+code entry and base address from the two descriptor macros, and the task goes
+to the core over a valid/ready link. The core then reads the handler's
+operands through the dequeue port, and re-arms the handler when it has
+finished.
+
+The register ring loads the route table, fan-ins, priorities and
+descriptors, and reads back state and error bits. It runs on its own 100 MHz
+clock and crosses into the fabric clock through one handshake.
+
+=================  ==================================  ===============================================
+Unit               Module                              Contents
+=================  ==================================  ===============================================
+Link receivers     ``rtt_link_rx`` (5)                 input register, route lookup, 8-entry buffer
+                                                       of wavelet and mask, credit return, up signal
+Route table        ``rtt_route_table``                 64 x 5-bit output masks
+Switch             ``rtt_switch``                      round-robin allocator per output, multicast,
+                                                       crossbar, output registers, credit counters,
+                                                       four link outputs and two ramp lanes
+Arrival            ``rtt_arrival``                     ramp skid buffers, bank arbitration, tail
+                                                       pointers, parity, bank write commands
+Queue banks        ``rtt_bank`` (16)                   ``fakeram7_256x34`` with its input registers
+Counter table      ``rtt_counter_table``               fan-in, count, lock, ready, priority per handler
+Ready select       ``rtt_ready_select``                four priority levels, round-robin in a level
+Dispatch           ``rtt_dispatch``                    two ``fakeram7_64x28`` descriptor macros,
+                                                       task register and skid register
+Dequeue            ``rtt_dequeue``                     request queue, head pointers, bank read,
+                                                       in-order response, parity check
+Ring               ``rtt_ring``                        ring stage on ``ring_clk``, handshake into
+                                                       ``clk``, sticky error bits
+Trigger            ``rtt_trigger``                     arrival, counter table, select, dispatch and
+                                                       dequeue
+Wrappers           ``rtt_clock_gate``, ``rtt_sync``,   ICG cell, two-flop synchroniser, reset
+                   ``rtt_reset_sync``,                 synchroniser, descriptor macro
+                   ``rtt_descriptor_ram``
+=================  ==================================  ===============================================
+
+Sizes
+=====
+
+Handlers and queues
+-------------------
+
+The 16 banks hold 16 x 256 = 4,096 words. With 64 handlers that is 64 words
+per handler, so each queue is 64 deep. Handler *h* lives in bank *h* mod 16,
+at word {*h* / 16, slot}, so four handlers share each bank and the slot is a
+plain 6-bit pointer. ``HANDLERS`` can be 32, 48 or 64. At 32 the depth is 128
+and the slot takes 7 bits. At 48 the depth stays 64 and a quarter of every
+bank is unused. Any other value would need a depth that is not a power of
+two (4,096 / 40 = 102, and 102 x 3 handlers per bank does not fit in 256
+words), so elaboration stops on it. The count is 8-bit two's complement and
+the fan-in at most 127, so the count reaches -128 and covers a whole queue
+of early arrivals.
+
+Link buffers and credits
+------------------------
+
+A receiver buffer must cover the credit round trip, or a busy link leaves
+gaps. Following one entry from the wavelet that fills it to the wavelet that
+refills it, with the neighbour's sender built like ours:
+
+=====  ===========================================================
+Cycle  Event
+=====  ===========================================================
+0      wavelet on the link, captured in the input register
+1      route lookup, written into the buffer
+2      switch grant, the entry is freed at the end of the cycle
+3      credit decision, credit register loaded
+4      credit pulse on ``rx_credit``, captured by the neighbour
+5      neighbour's switch grants with the returned credit
+6      neighbour's output register loaded
+7      next wavelet on the link
+=====  ===========================================================
+
+The round trip is 7 cycles, and 8 with one more register on the
+neighbour's side, so 8 entries carry one wavelet per cycle with no gap. The
+ramp lanes have the same kind of loop, of 3 to 4 cycles, against 4-entry
+skid buffers.
+
+Router pipeline
+===============
+
+A wavelet without contention crosses the router in 4 cycles.
+
+=====  ===================================================================
+Cycle  Stage
+=====  ===================================================================
+0      wavelet on the input port; input register loaded at the end
+1      route lookup; wavelet and mask written into the buffer, head mask
+       registered
+2      allocation: each output picks an input round-robin; grant registered
+3      crossbar reads the granted slot; output register loaded
+4      wavelet on the output port, or in the ramp lane register
+=====  ===================================================================
+
+The head of each buffer keeps a remaining-mask register. Each grant clears
+its bit, and the head leaves when none is left, so the copies of a multicast
+wavelet can leave in different cycles. Allocation and the crossbar each get
+a cycle of their own because the grant is registered and the crossbar reads
+the slot that the head held when it was granted. The two ramp lanes take a
+first and a second pick from one round-robin over the five inputs, so two
+inputs can reach the ramp in one cycle. The crossbar is AND-OR, so an output
+whose valid is 0 carries zeros.
+
+Task trigger
+============
+
+Ramp to task
+------------
+
+The counter update is fixed at one cycle, so that back-to-back arrivals for
+one handler see each other's effect. The path from the ramp to the task link
+is 7 cycles without contention, with no cycle to spare.
+
+=====  ==========================================================================
+Cycle  Stage
+=====  ==========================================================================
+0      wavelet in the ramp lane register; arrival register loaded with the
+       accepted lanes, the decoded handler and the control bits
+1      count, lock and ready updated; bank write command in the bank input
+       register
+2      ready select, first stage; the ready bit is cleared at nomination;
+       payload written into the bank
+3      ready select, second stage; descriptor address in the macro input
+       register
+4      descriptor macro read
+5      read data captured
+6      task register loaded
+7      ``core_task_valid`` = 1
+=====  ==========================================================================
+
+Measured from the input port, the task appears in cycle 11, the 4-cycle hop
+plus 7. The payload is in its bank from cycle 3, long before the core can
+ask for it, so a dispatched task always finds its operands.
+
+The critical path of the block is the count update in cycle 1. Two arrival
+tags fan out to every entry, and each entry decodes its index, decrements its
+8-bit count, detects zero and sets ready, all at SS with the aging derate and
+with SLVT cells capped at 32%. Two choices keep it short. Each entry keeps a
+registered count-is-one flag, so zero detect does not wait for the
+decrement. The re-arm add uses one shared adder whose result is broadcast to
+the entries, because at most one re-arm arrives per cycle.
+
+Dispatch
+--------
+
+The ready bit is cleared in the cycle the select nominates the handler, so a
+two-stage select can never pick one handler twice (DR-4). ``core_task_ready``
+is the one input that is not registered. It drives the hold enable of the
+task register directly, with 620 ps left after its 350 ps budget and the
+30 ps uncertainty. A registered ready would see the previous cycle's value,
+and would either lose a task, send it twice, or halve the dispatch rate
+(DR-1). Behind the task register, a skid register and a credit count over
+the dispatch stages keep the stall into the select pipeline registered,
+because the select nominates only when every stage behind it has room.
+
+Banks and dequeue
+-----------------
+
+Each bank is single-port, so arrivals and dequeues share it. Arrival writes
+take the bank first, because the core dequeues a task's operands from one
+bank in bursts, and a lane that waits for a bank stops the ramp and then the
+fabric behind it (DR-3). A dequeue request waits in a 4-entry request queue,
+and one that has waited four cycles takes its bank once. ``core_deq_ready``
+comes from a flop and means room for two more requests, which covers the
+input register and the ready register. Responses return in request order.
+Count-only arrivals need no bank, and two arrivals in one cycle go to
+different banks, so they never name the same handler.
+
+Counter semantics
+=================
+
+The counters follow the continuation scheme of the Fuce processor ("A
+thread programming method based on the continuation model", section 2.1),
+where a thread's entry holds a fan-in, a sync count and a lock bit, cont
+decrements the count, and rcont releases the lock and reloads the count.
+In Fuce, device events become continuations to a handler thread
+("Continuation-based parallel I/O processing", section 4.1). Here every
+wavelet arrival plays that part.
+
+Two things differ, because a producer on another tile cannot test and lock
+our handler before it sends. Arrivals for a locked handler are not refused,
+and they go on counting below zero. And the re-arm adds the fan-in to the live
+count instead of loading it, so the early arrivals are kept.
+
+- A counted arrival decrements the count. At zero, on an unlocked handler,
+  it sets ready and lock.
+- Dispatch clears ready. The lock stays while the task runs.
+- A re-arm adds the fan-in, less one for a counted arrival in the same cycle.
+  If the result is zero or below, a whole later round has already arrived,
+  so the handler is ready again at once and stays locked. Otherwise the lock
+  clears.
+- A ring write of the fan-in arms the handler. The count takes the fan-in,
+  and lock and ready clear. A fan-in of zero disables the handler.
+
+Each re-arm therefore consumes exactly one round, and a handler runs once per
+complete round that has arrived, however early the rounds come.
+
+Example: fan-in 1, one wavelet per cycle
+----------------------------------------
+
+A handler with fan-in 1 is fed one wavelet per cycle, and the core takes
+three cycles per task. The table shows the counter after each cycle, with
+the pipeline delays left out.
+
+=====  ===========================  =====  ====  =====
+Cycle  Event                        Count  Lock  Ready
+=====  ===========================  =====  ====  =====
+0      armed                        1      0     0
+1      wavelet 1                    0      1     1
+2      wavelet 2; nominated         -1     1     0
+3      wavelet 3                    -2     1     0
+4      wavelet 4                    -3     1     0
+5      wavelet 5; re-arm            -3     1     1
+6      wavelet 6; nominated         -4     1     0
+=====  ===========================  =====  ====  =====
+
+In cycle 5 the re-arm adds 1 and the arrival takes 1, so the count stays at
+-3, which is at or below zero, and the handler is ready again. Every later
+re-arm finds the count at or below zero until the stream stops, so 200
+wavelets give exactly 200 tasks. A re-arm that readied the handler only at
+exactly zero would find the count far below zero after the first task,
+clear the lock, and the handler would never run again (DR-2).
+
+Example: producers two rounds ahead
+-----------------------------------
+
+A handler with fan-in 4 receives 12 wavelets, three rounds, before its first
+task finishes. The count goes 4, 3, 2, 1, 0 (ready, locked), then on down to
+-8. The first re-arm gives -4, so it is ready again. The second gives 0,
+ready again. The third gives 4, so the lock clears and the handler waits for
+its next round. Three rounds gave three tasks.
+
+Capacity rule
+-------------
+
+A queue holds the stores of the round in progress and the early stores of
+later rounds together. Software must keep the stores per round plus the
+early stores within the queue depth. The counter rules allow more, so the
+limit comes from the queue, not from the count.
+
+The failing case of DR-7 shows it. With 64 handlers the depth is 64. A
+storing handler has fan-in 40 and the task link is held not ready. Round 1's
+40 stores fill 40 entries and the handler is ready. The next round's first
+24 stores fill the queue. Its 25th store finds the queue full, and the last
+16 payloads of round 2 are discarded. Their count bits still count, so round
+2 still completes and its task still runs, but it finds only 24 of its 40
+operands, and ``queue_full`` is set. This handler keeps within the rule if
+its producers run at most 24 stores ahead, or if its fan-in is at most 32
+when they run a whole round ahead.
+
+A store into a full queue is discarded rather than stalled because a stalled
+store would stop a ramp lane, and one misprogrammed handler would then block
+the fabric for every tile that routes through this one.
+
+Error bits
+----------
+
+Five sticky bits, cleared by writing one over the ring, record the cases in
+which the block had to drop or ignore something: a store into a full queue,
+a count below -128, a re-arm of a handler that is not locked or is still
+ready, a tag at or above ``HANDLERS``, and a dequeue parity error.
+
+Register ring
+=============
+
+The ring is a daisy chain of one stage per tile, on ``ring_clk``. Each stage
+has an input and an output register, so a word takes two ``ring_clk``
+cycles per tile. A command carries a hop count, which each stage decrements.
+The stage that sees zero takes the command if its crossing is idle and the
+fabric is out of reset, and otherwise marks it busy for the host to repeat.
+Reads take two passes: the first starts the read, the second collects the
+data from the stage's read buffer.
+
+A taken command is held in a ring-domain register without reset and crosses
+with a four-phase level handshake:
+
+====  ======================================================================
+Step  Action
+====  ======================================================================
+1     ring side raises req; the held command is stable from this edge on
+2     ``clk`` side sees its synchronised req rise, within three ``clk``
+      cycles, and captures the command
+3     ``clk`` side performs it on its table and raises ack
+4     ring side sees its synchronised ack, takes read data, drops req
+5     ``clk`` side sees req low and drops ack
+6     ring side sees ack low: the crossing is idle
+====  ======================================================================
+
+Each reset returns only its own side to idle (DR-6). A ring reset clears req
+at its next ``ring_clk`` edge, by which time the ``clk`` side has long seen
+it, so a taken command is always performed and only its acknowledge is lost.
+The ring side's ack synchroniser resets to 1, so after a ring reset the stage
+waits for the real ack to fall before it takes another command. A fabric
+reset clears ack and the ``clk`` side's req synchroniser. If req is still
+high, the ``clk`` side sees it rise again after its reset and performs the
+command once more. Neither reset can make a write that was never sent.
+
+Resets
+======
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a two-flop ``rtt_reset_sync`` on its own clock. These two flops are
+the only ones with an asynchronous reset. Every other flop uses a
+synchronous reset from the synchronised signal, so that it maps to a scan
+flop, because ASAP7 has no scan flop with an asynchronous reset.
+
+A tile and its neighbours can reset at any time and leave reset in different
+cycles, so no end of a link ever assumes a credit (DR-5). Each link carries
+``link_up`` out and ``peer_up`` in. A sender's counter is zero while its peer
+is down, and a receiver that sees its peer come up grants one credit per free
+entry. Wavelets held in a tile that resets are lost, and its neighbours
+neither lose nor gain a credit. The injection port works the same way with
+``core_inj_up``.
+
+A ring reset alone leaves the fabric routing and dispatching. A fabric reset
+alone leaves the ring passing words, and commands addressed to the tile go
+out busy until the fabric is back.
+
+Clocking and scan
+=================
+
+``clk`` enters on the west edge and drives a single tree. The banks are
+clocked from an early tap of the tree, so that their 50 ps input hold is met
+with few buffers. ``ring_clk`` enters on the north edge and drives only the
+ring stage and the ring side of the crossing. The two clocks are
+asynchronous, and every signal between them goes through ``rtt_sync``, apart
+from the held command and the read data, which are stable whenever they are
+sampled.
+
+Clock gates (``rtt_clock_gate`` around an ASAP7 ICG cell) sit on every link
+buffer entry, the route, fan-in and priority tables and the queue pointers.
+An ``ICGx8DC`` drives a 45-flop buffer entry in 37 ps at SS, within the
+60 ps clock transition limit. ``scan_en`` is the test enable of every gate.
+
+Every clock net above the last buffer level keeps at least 90% of its wire
+length on M5 to M7. The leaves run on the lower layers to the flops.
+
+Scan replaces every flop past the reset synchronisers. The ``clk`` flops form
+16 chains, balanced by length and stitched by location, and the ``ring_clk``
+flops form one chain. In shift mode ``scan_en`` and ``test_mode`` are 1, both
+clocks run at 100 MHz, and ``test_mode`` bypasses the reset synchronisers.
+
+Floorplan
+=========
+
+Area and outline
+----------------
+
+==============================================  ==============
+Item                                            Area (um2)
+==============================================  ==============
+16 banks, 8.93 x 42.0 um                        6,001
+2 descriptor macros, 14.63 x 6.0 um             176
+about 50,000 cells at 0.12 um2                  about 6,000
+total                                           about 12,177
+core at 56% utilization                         about 21,745
+==============================================  ==============
+
+At a height of twice the width, the core is about 104 x 209 um. The cell
+figure is the estimate of the plan, and the outline is fixed at RTL freeze
+from the first synthesis figure (see `Size and speed`_).
+
+Bank stacks and channels
+------------------------
+
+All pins of a bank are on one 42 um edge, on M4. We stand the banks upright
+(N or FN) and let them face each other in pairs across a channel, so that
+the bank input registers, hold buffers and read capture flops sit in the
+channel next to the pins. Four stacks of four banks are 168 um tall. Two
+stacks sit near the west edge and two near the east, and each pair faces one
+channel.
+
+A channel row must be at least 14.04 um long after the macro row halo
+(260 sites of 0.054 um), because a shorter row gets no tap cells. A 14 um
+channel fails this: the kit's 2 um halo leaves 10 um rows, and even with no
+halo 14 um is only 259 sites, 13.986 um (DR-9). With the 2 um halo the
+channel is therefore 18.1 um, and the outer stacks sit one halo from the
+core edge, so that no thin strip of rows is left there. Across the width:
+
+===============================  ==========
+Item                             Width (um)
+===============================  ==========
+halo at the west edge            2.0
+west outer stack                 8.93
+west channel                     18.1
+west inner stack                 8.93
+halo toward the centre           2.0
+central strip                    24.1
+east side, mirrored              39.96
+total                            104.0
+===============================  ==========
+
+The central strip is 24 um wide at 104 um, not the 32 um that a 14 um
+channel would leave. If the router and trigger logic need more room there,
+the outline goes toward 1.8 to 1 (about 110 x 198 um, with a 30 um strip)
+before any channel gets narrower. The band below the stacks then shrinks to
+about 26 um, and the core-interface pins use M6 as well as M4. With their 2 um halos the stacks take
+172 um of the 209 um height, which leaves a band of about 37 um below them.
+
+The rows then come to about 4,850 um2 in the two channels, 4,140 um2 in the
+central strip and 3,480 um2 in the band, about 12,470 um2 in all, so the
+cells fill about 48% of the rows.
+
+Placement of the units
+----------------------
+
+The router, counter table, arrival unit and ready select take the central
+strip, with the router at mid-height between the north and south link pins.
+The descriptor macros and the dispatch and dequeue logic sit in the band
+below the stacks, at the west, beside the core-interface pins. The west
+channel also holds the west-edge port registers. Link and core signals to
+the east and west edges cross the bank stacks on M5 to M7.
+
+Pins
+----
+
+=====  =====  =========================================================
+Edge   Pins   Contents
+=====  =====  =========================================================
+west   247    west link (86), injection (43), dispatch (64), dequeue
+              (45), re-arm (7), ``clk`` and ``rst_n``
+north  218    north link (86), ring in and out (130), ``ring_clk`` and
+              ``ring_rst_n``
+south  122    south link (86), scan and test (36)
+east   86     east link
+=====  =====  =========================================================
+
+Each link has 86 pins: 40 data, valid and credit in each direction, and the
+two up signals. The west and east pins are on the horizontal M4 and M6
+layers, the north and south pins on the vertical M5 and M7 layers. The 161
+core-interface pins at every fourth M4 track (0.192 um) take about 31 um of
+the west edge, which fits beside the 37 um band. The 218 north pins at every
+fourth M5 track take about 42 um of the 104 um edge.
+
+Layers and power grid
+---------------------
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2
+rails, M5 and M6 straps with a macro grid over the banks, and M7 to M9
+straps, with the block's supply pins on M9. The macros draw 25 mW in all
+(16 banks at 1.5 mW and 2 descriptor macros at 0.5 mW), about 36 mA at the
+nominal 0.7 V. The static drop on each rail must stay within 2%. The strap
+pitches are set by the power-grid script, and the drop is checked on the
+routed database with the activity of the workload run.
+
+Grade and timing
+================
+
+The part is graded for ten years of continuous service. A setup script run
+on the installed kit at build time writes run-time copies of the libraries
+and constraints, and only ever tightens them:
+
+===============================  =============  ============
+Item                             Late           Early
+===============================  =============  ============
+cell derate at SS                1.09           0.95
+net derate at SS                 1.05           0.95
+SRAM instance derate at SS       1.20           0.90
+===============================  =============  ============
+
+The cell derate is the 5% OCV plus 4% for aging. Hold gets no aging
+credit, so the early derate stays 0.95. The SRAMs have only a typical view,
+which needs 10% more margin. In the timer an instance derate replaces the
+global one instead of multiplying it, so a 1.10 on the SRAMs alone would drop
+their OCV and aging margin, about 22 ps on a read (DR-10). The SRAM instance
+derate is therefore the product, 1.09 x 1.10 = 1.20 late. Early it is 0.90,
+the typical view's 10% in the fast direction, which covers the 5% early OCV
+it replaces. Every figure from an SRAM path rests on the typical view and is
+an estimate.
+
+The maximum transition at SS is 60 ps on clock nets and 120 ps on data nets.
+Setup is checked at SS (0.63 V, 100 C) with 30 ps uncertainty, hold at SS and
+FF with 10 ps.
+
+Every port is registered at the boundary, so each port budget covers one
+wire and one flop. A link input has 1,000 - 500 - 30 = 470 ps inside the
+block. The north and south link wires to the central strip are about 110 um
+and take about 220 ps. A core input has 620 ps. The ring ports have 5 ns of
+their 10 ns period.
+
+Protocol models
+===============
+
+The link credits with their resets, and the counter pipeline with its
+select and re-arm, are checked in Murphi (``make model``) at the smallest
+size at which requests collide. What the models found, and what their writer
+had to decide, is recorded here when the models have run.
+
+Size and speed
+==============
+
+``HANDLERS`` is 64 as planned. It may be 32, 48 or 64, and the value is
+chosen at first synthesis as the one whose cell count is nearest 50,000. The
+cell count at 64 handlers comes from the first synthesis run and is recorded
+with that run; until then the area table above rests on the plan's estimate.
+
+The block sustains one wavelet per cycle on every router port, two arrivals
+per cycle to different banks and one dispatch per cycle, with a 4-cycle hop
+and 7 cycles from ramp to task. The testbench's workload and latency runs
+measure these figures.
