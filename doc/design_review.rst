@@ -126,7 +126,8 @@ covered by a named testbench run (``+test=<name>``), a protocol model run
      - Channel rows at least 14.04 um after the halo (an 18.1 um channel at
        2 um, about 16 um at 1 um). Outer stacks one halo from the core edge,
        descriptors in the band below the stacks, and the outline goes toward
-       1.8 to 1 before any channel gets narrower.
+       1.8 to 1 before any channel gets narrower. The floorplan uses a
+       1.08 um halo and 14.58 um rows, a 16.74 um channel.
      - placement run with ``signoff run --early`` (taps clean); floorplan
        check of macro sites and orientation
    * - DR-10

@@ -406,33 +406,37 @@ channel.
 A channel row must be at least 14.04 um long after the macro row halo
 (260 sites of 0.054 um), because a shorter row gets no tap cells. A 14 um
 channel fails this: the kit's 2 um halo leaves 10 um rows, and even with no
-halo 14 um is only 259 sites, 13.986 um (DR-9). With the 2 um halo the
-channel is therefore 18.1 um, and the outer stacks sit one halo from the
-core edge, so that no thin strip of rows is left there. Across the width:
+halo 14 um is only 259 sites, 13.986 um (DR-9). We use a 1.08 um halo, which
+is a whole number of rows (4) and of sites (20), and 14.58 um channel rows
+(270 sites, 10 above the minimum), so each channel is 16.74 um wide. The
+outer stacks sit one halo from the core edge, so that no thin strip of rows
+is left there. Across the 104 um width:
 
 ===============================  ==========
 Item                             Width (um)
 ===============================  ==========
-halo at the west edge            2.0
+halo at the west edge            1.08
 west outer stack                 8.93
-west channel                     18.1
+west channel                     16.74
 west inner stack                 8.93
-halo toward the centre           2.0
-central strip                    24.1
-east side, mirrored              39.96
+halo toward the centre           1.08
+central strip                    30.48
+east side, mirrored              36.76
 total                            104.0
 ===============================  ==========
 
-The central strip is 24 um wide at 104 um, not the 32 um that a 14 um
-channel would leave. If the router and trigger logic need more room there,
-the outline goes toward 1.8 to 1 (about 110 x 198 um, with a 30 um strip)
-before any channel gets narrower. The band below the stacks then shrinks to
-about 26 um, and the core-interface pins use M6 as well as M4. With their 2 um halos the stacks take
-172 um of the 209 um height, which leaves a band of about 37 um below them.
+With the kit's 2 um halo the channel would be 18.1 um and the central strip
+only 24 um. If the router and trigger logic need more room in the strip, the
+outline goes toward 1.8 to 1 (about 110 x 198 um) before any channel gets
+narrower.
 
-The rows then come to about 4,850 um2 in the two channels, 4,140 um2 in the
-central strip and 3,480 um2 in the band, about 12,470 um2 in all, so the
-cells fill about 48% of the rows.
+Vertically, the stacks sit one halo below the north edge, for the same
+reason as at the sides. With their halos they take about 170 um of the
+209 um height, which leaves a band of about 39 um below them.
+
+The rows then come to about 4,960 um2 in the two channels, 5,190 um2 in the
+central strip and 3,800 um2 in the band after the descriptor macros, about
+13,950 um2 in all, so the cells fill about 43% of the rows.
 
 Placement of the units
 ----------------------
@@ -459,11 +463,13 @@ east   86     east link
 =====  =====  =========================================================
 
 Each link has 86 pins: 40 data, valid and credit in each direction, and the
-two up signals. The west and east pins are on the horizontal M4 and M6
-layers, the north and south pins on the vertical M5 and M7 layers. The 161
-core-interface pins at every fourth M4 track (0.192 um) take about 31 um of
-the west edge, which fits beside the 37 um band. The 218 north pins at every
-fourth M5 track take about 42 um of the 104 um edge.
+two up signals. The west and east pins are on M4 and the north and south
+pins on M5. The west and east links sit at the router's height. The 161
+core-interface pins sit beside the band, where at two M4 tracks apart
+(0.096 um) they take about 16 um of its 39 um. On the north edge the link is
+over the central strip, the ring input over the west pair of stacks and the
+ring output over the east pair. On the south edge the link is under the
+central strip and the test ports are to the west of it.
 
 Layers and power grid
 ---------------------
