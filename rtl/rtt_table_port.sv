@@ -1,0 +1,112 @@
+// Ring access to the trigger's tables 1, 2, 3, 4, 5 and 7
+module rtt_table_port
+  import rtt_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset_n,
+
+  // command from the ring crossing
+  input  logic                cfg_valid,
+  input  logic                cfg_write,
+  input  logic [3:0]          cfg_table,
+  input  logic [TAG_BITS-1:0] cfg_index,
+  input  logic [27:0]         cfg_data,
+  output logic                cfg_done,
+  output logic [27:0]         cfg_rdata,
+
+  // table controls
+  output logic                fan_in_write,
+  output logic                level_write,
+  output logic                descriptor_access,
+  output logic                descriptor_write,
+  output logic                descriptor_base,
+  output logic [TAG_BITS-1:0] config_index,
+  output logic [27:0]         config_data,
+
+  // table contents at config_index
+  input  logic [6:0]          fan_in_read,
+  input  logic [1:0]          level_read,
+  input  logic [9:0]          state_read,
+  input  logic [7:0]          queue_entries,
+  input  logic [27:0]         code_read,
+  input  logic [27:0]         base_read
+);
+
+  // command register
+  logic       command_valid;
+  logic       command_write;
+  logic [3:0] command_table;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= cfg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_write <= cfg_write;
+    command_table <= cfg_table;
+    config_index <= cfg_index;
+    config_data <= cfg_data;
+  end
+
+  // decode
+  logic        register_table;
+  logic [27:0] register_read;
+
+  assign fan_in_write = command_valid & command_write & (command_table == TABLE_FAN_IN);
+  assign level_write = command_valid & command_write & (command_table == TABLE_PRIORITY);
+  assign descriptor_access = command_valid & ((command_table == TABLE_CODE) | (command_table == TABLE_BASE));
+  assign descriptor_write = descriptor_access & command_write;
+  assign descriptor_base = (command_table == TABLE_BASE);
+
+  always_comb begin
+    register_table = 1'b1;
+    register_read = '0;
+    case (command_table)
+      TABLE_FAN_IN: register_read = 28'(fan_in_read);
+      TABLE_PRIORITY: register_read = 28'(level_read);
+      TABLE_STATE: register_read = 28'(state_read);
+      TABLE_QUEUE: register_read = 28'(queue_entries);
+      default: register_table = 1'b0;
+    endcase
+  end
+
+  // descriptor reads return two cycles after the macro request
+  logic [1:0] descriptor_pending;
+  logic [1:0] descriptor_read;
+  logic [1:0] descriptor_from_base;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      descriptor_pending <= '0;
+    end else begin
+      descriptor_pending <= {descriptor_pending[0], descriptor_access};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    descriptor_read <= {descriptor_read[0], !command_write};
+    descriptor_from_base <= {descriptor_from_base[0], descriptor_base};
+  end
+
+  // answer
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cfg_done <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      cfg_done <= (command_valid & register_table) | descriptor_pending[1];
+      if (command_valid & register_table & !command_write) begin
+        cfg_rdata <= register_read;
+      end else if (descriptor_pending[1] & descriptor_read[1]) begin
+        cfg_rdata <= descriptor_from_base[1] ? base_read : code_read;
+      end else begin
+        cfg_rdata <= '0;
+      end
+    end
+  end
+
+endmodule
