@@ -177,8 +177,11 @@ Up signals
 
 ``<dir>_link_up`` is 1 while this tile's ``clk`` logic is out of reset. The
 neighbour drives it into its own ``<dir>_peer_up``. ``core_inj_up`` plays
-the same part for the injection port. The block treats the core as always up,
-because the core shares the tile's reset.
+the same part for the injection port. The injection port has no
+``peer_up``: the block treats the core as always up, so the core must be
+reset exactly when ``rst_n`` resets the block. A core that reset on its own
+would leave credits granted to it that it no longer counts, or count credits
+that the block has already taken back.
 
 Receiver rules
 --------------
@@ -195,8 +198,10 @@ granted that no wavelet has used yet (outstanding).
   in the same cycle at the port. It uses one outstanding credit and takes one
   entry. An entry is freed when the wavelet has left for every output in its
   route.
-- A wavelet that arrives with no credit outstanding is a protocol error of
-  the neighbour. It is dropped, and no error bit is set.
+- A wavelet that arrives with no credit outstanding is dropped, and no error
+  bit is set. This happens after this tile's own reset to a wavelet that the
+  neighbour sent before it saw ``<dir>_link_up`` fall. At any other time it
+  is a protocol error of the neighbour.
 - ``<dir>_rx_credit`` is 1 only in cycles in which ``<dir>_link_up`` is 1,
   and never more than one cycle after ``<dir>_peer_up`` falls.
 
@@ -214,19 +219,24 @@ Sender rules
 
 The sender's counter resets to 0, is held at 0 while ``<dir>_peer_up`` is 0,
 adds one for each ``<dir>_tx_credit`` pulse and takes one for each wavelet
-sent. A credit pulse counts only if ``<dir>_peer_up`` is 1 at the port in the
-same cycle. Seen at the ports, this means:
+sent. A credit pulse counts only if ``<dir>_link_up`` and ``<dir>_peer_up``
+are both 1 at the ports in the cycle of the pulse. A pulse in the first cycle
+after this tile's reset, while ``<dir>_link_up`` is still 0, is a grant that
+the neighbour made before it saw the reset, and is ignored. The neighbour's
+first new grant reaches the port two cycles after ``<dir>_link_up`` rises.
+Seen at the ports, this means:
 
 - ``<dir>_tx_valid`` is 1 only while ``<dir>_link_up`` is 1;
 - from the cycle in which ``<dir>_peer_up`` rises, the wavelets sent never
-  outnumber the credit pulses received;
+  outnumber the credit pulses received in cycles with both up signals at 1;
 - a wavelet can go out three cycles after the credit pulse that allows it;
 - wavelets are still sent for up to two cycles after ``<dir>_peer_up`` falls,
   and are lost with the neighbour's reset.
 
-The core, as the sender on the injection port, must follow the same rules:
-its counter starts at 0, is held at 0 while ``core_inj_up`` is 0, counts each
-``core_inj_credit`` pulse, and it injects only while the count is above 0.
+The core, as the sender on the injection port, must follow the same rules.
+Its counter starts at 0, is held at 0 while ``core_inj_up`` is 0, counts each
+``core_inj_credit`` pulse, and the core injects only while the count is above
+0.
 
 The credit round trip is 7 to 8 cycles, within the 8-entry buffer, so a link
 carries one wavelet per cycle without gaps while its receiver drains.
@@ -279,8 +289,11 @@ A wavelet that reaches a ramp lane is an arrival for handler *tag*. The
 arrival unit accepts up to two arrivals per cycle, one from each lane, when
 they need different banks. An arrival needs the bank of its handler only if
 its store bit is set. Count-only arrivals, and arrivals that are discarded,
-need no bank. When both lane heads need the same bank, one is accepted and
-the other waits in its lane. The lanes take turns in that case.
+need no bank. The two lane heads conflict when both store into the same
+bank, or when both are counted arrivals for the same handler, because the
+counter takes one decrement per handler per cycle. In a conflict one head is
+accepted and the other waits in its lane, and the lanes take turns. A store
+also waits while a dequeue holds its bank (see `Dequeue`_).
 
 Each accepted arrival is handled as follows.
 
@@ -294,7 +307,10 @@ Each accepted arrival is handled as follows.
 - Store bit set: the payload and its two parity bits are written into the
   handler's queue one cycle after the count update. If the queue already
   holds its full depth, the store is discarded and the ``queue_full`` error
-  bit is set. The count bit of that wavelet still counts.
+  bit is set. The count bit of that wavelet still counts. The queue is judged
+  full on its state at the start of the cycle in which the store is written,
+  so a dequeue that pops the queue in that same cycle does not make room for
+  it.
 
 A store into the queue of a disabled handler (fan-in 0) is written like any
 other.
@@ -367,9 +383,11 @@ ready on the first wavelet and locks. The next wavelets take the count to -1,
 -2 and so on. Each re-arm adds 1 and finds the result at or below zero, so
 the handler is ready again at once. 200 wavelets give exactly 200 tasks.
 
-A re-arm result below -128 saturates at -128 and sets ``count_overflow``,
-like a decrement. The 8-bit count with a fan-in of at most 127 holds a full
-queue of 128 early arrivals.
+A legal re-arm never takes the count below -128, because a locked handler has
+a count of at most 0 and a fan-in of at least 1. A re-arm and a counted
+arrival in the same cycle at a count of -128 therefore give -128 + fan-in - 1
+and set no ``count_overflow``. The 8-bit count with a fan-in of at most 127
+holds a full queue of 128 early arrivals.
 
 Capacity rule
 -------------
@@ -433,10 +451,11 @@ in a cycle in which ``core_deq_ready`` is 0 is a protocol error of the core.
   ``core_deq_resp_parity_error`` is 1 for that response and the ``parity``
   error bit is set. The word is still returned and popped.
 
-A store is visible to the dequeue once it is written to its bank. The
-latency of a response is not specified. Every request is answered, because a
-request that waits for its bank wins it after four cycles (see
-`Collisions`_).
+A store is visible to the dequeue once it is written to its bank. Without
+contention, the response is on the port 4 cycles after its request. The
+oldest request waits for its bank while arrivals store into it, but for at
+most four cycles. It then holds the bank for one cycle, in which no arrival
+stores into that bank, so every request is answered.
 
 Re-arm
 ======
@@ -631,12 +650,14 @@ entry or port, with their outcome.
 
    * - Case
      - Outcome
-   * - Two store arrivals for one bank
+   * - Two store arrivals for one bank, or two counted arrivals for one handler
      - One is accepted and the other waits in its lane. The lanes take turns, so without a dequeue on that bank each is accepted within two cycles of reaching the head of its lane.
    * - Store arrivals and a dequeue on one bank
-     - The accepted arrival writes the bank and the dequeue waits. A dequeue that has waited four cycles takes the bank in the next cycle, and every arrival for that bank waits for that cycle. Count-only arrivals are never held by a bank.
+     - The accepted arrival writes the bank and the dequeue waits, for at most four cycles. It then takes the bank, and every store for that bank waits for that cycle. Count-only arrivals are never held by a bank.
    * - Dequeue and store on one handler
      - A dequeue always pops the oldest word. If the queue is otherwise empty, the order is free: the response carries the stored word or is empty.
+   * - Store into a full queue and a dequeue of that queue in the same cycle
+     - The store is discarded and ``queue_full`` is set. The pop does not make room for it.
    * - Arrival and re-arm on one handler
      - The outcome is the same in either order and in the same cycle. From count *c*, locked and not ready, with fan-in *f*, the count ends at *c* + *f* - 1, and the handler is ready and locked if that is 0 or below, otherwise unlocked.
    * - Arrival and a re-arm that is not legal
