@@ -7,8 +7,9 @@ three sides: normal operation; limits, errors and mode changes; and budgets.
 The review worked concrete cases through the plan step by step and kept only
 the faults that it could show with a failing case. The plan was then fixed
 as listed below, and the specification follows the fixed plan. Each fault is
-covered by a named testbench run (``+test=<name>``), a protocol model run
-(``make model``) or a flow and sign-off run.
+covered by a named testbench run (``make bench BENCH_TESTS=<name>``), a
+protocol model (``make model``, with the faulty variants of
+``make model-faults``) or a flow and sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +56,10 @@ covered by a named testbench run (``+test=<name>``), a protocol model run
        (registered ready, room for two) and wins its bank once after four
        cycles. Responses return in request order, and count-only arrivals
        need no bank.
-     - bench ``workload`` (dequeue bursts on one bank while both lanes arrive
-       at full rate, ``bench_arrivals_per_cycle``); response order checked in
-       every run
+     - bench ``workload`` (a 16-word dequeue burst on bank 3 under full
+       arrival traffic, ``arrivals_per_cycle``); bench ``dequeue`` (a burst
+       on bank 3 while both lanes store into bank 3 at full rate); response
+       order checked in every run
    * - DR-4
      - medium
      - Two-stage ready select with only handler 5 ready. Stage 1 picks 5 in
@@ -81,7 +83,8 @@ covered by a named testbench run (``+test=<name>``), a protocol model run
        free entry when its peer comes up.
      - bench ``resets`` (fabric reset in mid-traffic with the neighbour
        models running, injection in the first cycle after release); bench
-       ``credits`` (each ``peer_up`` dropped and raised in mid-traffic)
+       ``credits`` (each neighbour down and up in mid-traffic, late peer,
+       limited grants); link model, with the DR-5 variant seen to fail
    * - DR-6
      - medium
      - A toggle handshake with a reset per domain, after an odd number of
@@ -93,9 +96,10 @@ covered by a named testbench run (``+test=<name>``), a protocol model run
        rising edge of its synchronised request, and each reset returns only
        its own side to idle. A ring reset cannot invent a command, and a
        fabric reset can at most repeat the command in flight.
-     - bench ``resets`` and ``ring`` (ring reset alone and fabric reset alone
-       in the middle of a ring write, then a ring access in the first cycle
-       after each); message model
+     - bench ``resets`` (ring reset alone and fabric reset alone in the
+       middle of a ring write, then a ring access in the first cycle after
+       each); bench ``ring``; ring model, with the toggle variant seen to
+       fail
    * - DR-7
      - medium
      - 64 handlers of depth 64, a storing handler with fan-in 40 and the
@@ -106,7 +110,7 @@ covered by a named testbench run (``+test=<name>``), a protocol model run
        stores within the queue depth. A store into a full queue is
        discarded, still counts, and sets ``queue_full``.
      - bench ``dr_cases`` (the same sequence, checking the count, the task
-       and the error bit); bench ``errors``
+       and the error bit); bench ``errors`` (queue full)
    * - DR-8
      - medium
      - ``HANDLERS`` = 40 gives a depth of 4096 / 40 = 102, so bank 0 holds
