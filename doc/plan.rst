@@ -343,7 +343,17 @@ cycles, so no end of a link ever assumes a credit (DR-5). Each link carries
 is down, and a receiver that sees its peer come up grants one credit per free
 entry. Wavelets held in a tile that resets are lost, and its neighbours
 neither lose nor gain a credit. The injection port works the same way with
-``core_inj_up``.
+``core_inj_up``, but it has no ``peer_up`` of its own, so the core must be
+reset together with the block.
+
+The shortest reset lasts two cycles, which is what the synchroniser gives,
+and that is short enough for a grant made before the reset to arrive just
+after it. A sender therefore counts a credit pulse only when its own
+``link_up`` and its ``peer_up`` are both 1 in the cycle of the pulse, and
+ignores the pulse that can arrive in the first cycle after its reset. For the
+same reason a receiver can see, just after its own reset, a wavelet that its
+neighbour sent before it saw the reset. That wavelet finds no credit
+outstanding and is dropped.
 
 A ring reset alone leaves the fabric routing and dispatching. A fabric reset
 alone leaves the ring passing words, and commands addressed to the tile go
@@ -520,10 +530,24 @@ their 10 ns period.
 Protocol models
 ===============
 
-The link credits with their resets, and the counter pipeline with its
-select and re-arm, are checked in Murphi (``make model``) at the smallest
-size at which requests collide. What the models found, and what their writer
-had to decide, is recorded here when the models have run.
+Two protocols of the block have their own ordering and replay rules across
+resets, and were model-checked in Murphi (``make model``) at the smallest
+size at which requests collide: the link credits, one direction of one link
+with a 2-entry buffer and either tile resetting in any cycle, and the ring
+command crossing, with three commands and either clock domain resetting at
+any edge. Each model has deliberately broken variants (``make
+model-faults``), among them the faults of DR-5 and DR-6, which must fail.
+
+The link model showed that the credit rules as first written lost their
+balance after the shortest reset, two cycles. A grant that the receiver made
+just before it saw the sender's reset reached the sender in its first cycle
+after the reset and was counted, so the sender held one credit more than the
+receiver had free entries. The fix is the rule in `Resets`_: a pulse counts
+only while both up signals are 1. The model also showed that a wavelet sent
+before the neighbour saw this tile's reset can arrive with no credit
+outstanding in normal operation, so the specification drops it without
+calling it a fault of the neighbour, and that the injection port is sound
+only if the core never resets without the block.
 
 Size and speed
 ==============
