@@ -472,9 +472,8 @@ Register ring
 The register ring is a daisy chain with one 64-bit stage per tile, on
 ``ring_clk``. The stage registers its input and its output, so a valid word
 that is on ``ring_in_data`` in cycle *c* is on ``ring_out_data`` in cycle
-*c* + 2, changed or not. The host loads routes, fan-ins,
-priorities and descriptors, and reads state and error bits, with command
-words.
+*c* + 2, changed or not. The host loads routes, fan-ins, priorities and
+descriptors, and reads state and error bits, with command words.
 
 Command word
 ------------
@@ -489,7 +488,7 @@ Bits     Field         Meaning
 44       done          set by the addressed stage when it performed the command
 43:40    table         table select
 39:32    index         handler or tag; bits 39:38 must be 0
-31:28    reserved      sent as 0, returned as 0
+31:28    reserved      sent as 0; a read answer returns 0 here
 27:0     data          write data, or read data on return
 =======  ============  =========================================================
 
@@ -535,7 +534,7 @@ Table  Contents         Bits    Access      Notes
 3      code entry       27:0    read/write  descriptor macro, 64 entries
 4      base address     27:0    read/write  descriptor macro, 64 entries
 5      handler state    9:0     read only   {ready, lock, count[7:0]}; writes are done with no effect
-6      error bits       4:0     read, W1C   index ignored
+6      error bits       4:0     read, W1C   index bits 37:32 ignored
 7      queue state      7:0     read only   entries held, 0 to the queue depth
 8-15   none                     none        writes are done with no effect, reads return 0
 =====  ===============  ======  ==========  =====================================================
