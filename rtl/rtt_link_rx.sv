@@ -52,7 +52,6 @@ module rtt_link_rx
   logic [LINK_BUFFER_DEPTH-1:0]                   entry_load;
 
   logic                    accept;
-  logic                    write;
   logic                    issue;
   logic [4:0]              remaining;
   logic                    pop;
@@ -83,13 +82,14 @@ module rtt_link_rx
   // route lookup
   assign lookup_tag = in_data[PAYLOAD_BITS +: TAG_BITS];
 
-  // A wavelet that arrives without a credit is a protocol error of the peer and is dropped.
+  // A wavelet that arrives without a credit is a protocol error of the peer and is dropped. A wavelet with an
+  // empty route is written all the same and leaves as soon as it is the head, which keeps the route lookup off
+  // the pointer, count and clock-gate enable paths.
   assign accept = in_valid & peer_up_q & (outstanding != '0);
-  assign write = accept & (lookup_mask != '0);
 
   // buffer entries
   for (genvar e = 0; e < LINK_BUFFER_DEPTH; e++) begin : g_entry
-    assign entry_load[e] = write & (write_ptr == PTR_BITS'(e));
+    assign entry_load[e] = accept & (write_ptr == PTR_BITS'(e));
 
     rtt_clock_gate u_entry_gate (
       .clk         (clk),
@@ -112,7 +112,7 @@ module rtt_link_rx
 
   // head of the buffer
   assign remaining = head_mask_q & ~grant;
-  assign pop = (head_mask_q != '0) & (remaining == '0);
+  assign pop = (occupancy != '0) & (remaining == '0);
   assign next_ptr = read_ptr + 1'b1;
 
   always_comb begin
@@ -120,7 +120,7 @@ module rtt_link_rx
       next_head = remaining;
     end else if (occupancy > COUNT_BITS'(1)) begin
       next_head = entry_mask[next_ptr];
-    end else if (write) begin
+    end else if (accept) begin
       next_head = lookup_mask;
     end else begin
       next_head = '0;
@@ -134,9 +134,9 @@ module rtt_link_rx
       occupancy <= '0;
       head_mask_q <= '0;
     end else begin
-      write_ptr <= write_ptr + PTR_BITS'(write);
+      write_ptr <= write_ptr + PTR_BITS'(accept);
       read_ptr <= read_ptr + PTR_BITS'(pop);
-      occupancy <= occupancy + COUNT_BITS'(write) - COUNT_BITS'(pop);
+      occupancy <= occupancy + COUNT_BITS'(accept) - COUNT_BITS'(pop);
       head_mask_q <= next_head;
     end
   end
