@@ -1,0 +1,98 @@
+# Constraints shared by the modes of rtt (ps, fF)
+
+set ring_period 10000
+set crossing_bound 1000
+
+# Budgets and loads by interface and mode
+array set link_budget {func 500 shift 350}
+array set link_load {func 8 shift 4}
+set core_budget 350
+set ring_budget 5000
+set test_budget 350
+set port_load 4
+
+set link_ports [get_ports {north_* south_* east_* west_*}]
+set link_inputs [get_ports -filter "direction == input" {north_* south_* east_* west_*}]
+set link_outputs [get_ports -filter "direction == output" {north_* south_* east_* west_*}]
+set core_inputs [get_ports -filter "direction == input" core_*]
+set core_outputs [get_ports -filter "direction == output" core_*]
+
+# Fabric clock
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Register ring clock
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+# Grade: derates and transition limits from the grade setup
+source build/kit/grade.sdc
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load $port_load [all_outputs]
+set_load $link_load($rtt_mode) $link_outputs
+
+# Scan enable is held off in func and on in shift. The flow leaves it free,
+# so that its tree is buffered and the shift paths are repaired too.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+    set_case_analysis $test_value [get_ports scan_en]
+}
+# Test mode bypasses the reset synchronisers in shift only
+set_case_analysis $test_value [get_ports test_mode]
+
+# Port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set on_clk [at_mean_arrival clk]
+set on_ring [at_mean_arrival ring_clk]
+
+# Mesh links
+set_input_delay {*}$on_clk -max $link_budget($rtt_mode) $link_inputs
+set_input_delay {*}$on_clk -min 0 $link_inputs
+set_output_delay {*}$on_clk -max $link_budget($rtt_mode) $link_outputs
+set_output_delay {*}$on_clk -min 0 $link_outputs
+
+# Core interface; core_task_ready drives the task register's load enable unregistered
+set_input_delay {*}$on_clk -max $core_budget $core_inputs
+set_input_delay {*}$on_clk -min 0 $core_inputs
+set_output_delay {*}$on_clk -max $core_budget $core_outputs
+set_output_delay {*}$on_clk -min 0 $core_outputs
+
+# Register ring
+set_input_delay {*}$on_ring -max $ring_budget [get_ports ring_in_*]
+set_input_delay {*}$on_ring -min 0 [get_ports ring_in_*]
+set_output_delay {*}$on_ring -max $ring_budget [get_ports ring_out_*]
+set_output_delay {*}$on_ring -min 0 [get_ports ring_out_*]
+
+# Test ports
+set_input_delay {*}$on_clk -max $test_budget [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$on_clk -min 0 [get_ports {scan_in[*] scan_en test_mode}]
+set_output_delay {*}$on_clk -max $test_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$on_clk -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$on_ring -max $test_budget [get_ports ring_scan_in]
+set_input_delay {*}$on_ring -min 0 [get_ports ring_scan_in]
+set_output_delay {*}$on_ring -max $test_budget [get_ports ring_scan_out]
+set_output_delay {*}$on_ring -min 0 [get_ports ring_scan_out]
+
+# The resets are asserted asynchronously. Bound each wire to one period of its
+# clock and drop the hold check, which the synchroniser makes irrelevant.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# No hold check on the asynchronous fabric reset
+set_false_path -hold -from [get_ports rst_n]
+# Ring reset wire bounded to one ring period
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+# No hold check on the asynchronous ring reset
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# The ring command crosses by a four-phase handshake through two-flop
+# synchronisers, which is at least two fabric periods. Bound every crossing to
+# one fabric period so held data settles before the request is seen.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Asynchronous crossing: no hold relation between ring_clk and clk
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Acknowledge and read data back to the ring, bounded alike
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Asynchronous crossing: no hold relation between clk and ring_clk
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,0 +1,82 @@
+# Placement checks for continuous integration: constraints, macros, supplies
+source $::env(BLOCK_SETUP)
+source flow/lib/util.tcl
+flow_stage_begin ci_checks
+flow_read_kit SS
+flow_read_db $build_dir/3_place.odb
+flow_read_sdc $sdc_func
+set failures {}
+
+# Every endpoint constrained, every register clocked
+tee -variable setup_report -quiet {check_setup -verbose}
+puts $setup_report
+if {[string trim $setup_report] ne ""} {
+    lappend failures "check_setup reports problems"
+}
+tee -variable unconstrained -quiet {report_checks -unconstrained -path_delay max -format end -group_path_count 1000}
+if {[regexp -line {^\S+\s+\(unconstrained\)} $unconstrained] || [regexp {unconstrained} $unconstrained]} {
+    puts $unconstrained
+    lappend failures "unconstrained paths"
+}
+
+# Legal placement
+if {[catch {check_placement -verbose} message]} {
+    lappend failures "check_placement: $message"
+}
+
+# Macros inside the core, on the manufacturing grid, apart
+set block [ord::get_db_block]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend failures "[$inst getName] outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        lappend failures "[$inst getName] off the manufacturing grid"
+    }
+    if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+        lappend failures "[$inst getName] not fixed"
+    }
+}
+foreach first $macros {
+    foreach second $macros {
+        if {$first eq $second || [$first getId] > [$second getId]} continue
+        set a [$first getBBox]
+        set b [$second getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            lappend failures "[$first getName] overlaps [$second getName]"
+        }
+    }
+}
+puts "ci_checks: [llength $macros] macros"
+
+# Supplies: every supply pin on its net, every net a whole grid
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL"} {
+            incr loose
+            if {$loose <= 10} { puts "ci_checks: [$inst getName]/[[$iterm getMTerm] getName] unconnected" }
+        }
+    }
+}
+if {$loose} {
+    lappend failures "$loose supply pins unconnected"
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        lappend failures "check_power_grid $net: $message"
+    }
+}
+
+foreach failure $failures {
+    puts "ci_checks: FAIL $failure"
+}
+if {[llength $failures]} {
+    error "ci_checks: [llength $failures] failures"
+}
+puts "ci_checks: PASS"

@@ -1,0 +1,26 @@
+# Floorplan stage: netlist, scan swap, block floorplan, power grid
+source $::env(BLOCK_SETUP)
+source flow/lib/util.tcl
+source flow/lib/scan_swap.tcl
+flow_stage_begin floorplan
+
+flow_read_kit SS
+flow_read_netlist $build_dir/1_synth.v
+
+scan_swap scan_en
+
+flow_read_sdc $sdc_func
+source flow/rtt/floorplan.tcl
+source flow/rtt/pdn.tcl
+
+# Floorplan figures
+lassign [flow_cell_summary] counts areas
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set used 0.0
+dict for {kind area} $areas { set used [expr {$used + $area}] }
+puts [format "floorplan: core %.2f x %.2f um, %s" [expr {[$core dx] / 1e3}] [expr {[$core dy] / 1e3}] $counts]
+puts [format "floorplan: cells and macros %.0f um2, utilization %.1f%%, core at %.0f%% would be %.0f um2" \
+    $used [expr {100 * $used / $core_area}] [expr {100 * $utilization}] [expr {$used / $utilization}]]
+
+flow_stage_end 2_floorplan.odb

@@ -1,0 +1,34 @@
+# Placement stage: global placement, pins, timing-driven placement, repair, legalisation
+source $::env(BLOCK_SETUP)
+source flow/lib/util.tcl
+flow_stage_begin place
+
+flow_read_kit SS
+flow_read_db $build_dir/2_floorplan.odb
+flow_read_sdc $sdc_func
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# Port buffers replace the buffers that mapping left behind
+remove_buffers
+buffer_ports -inputs -outputs
+
+# Pins follow the cells that they feed, inside their regions
+global_placement -skip_io -density $place_density
+source flow/rtt/pins.tcl
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+flow_report 3_place
+flow_stage_end 3_place.odb
+
+# Congestion estimate, not saved
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.3
+global_route -allow_congestion -congestion_report_file $build_dir/reports/3_place_congestion.rpt -verbose

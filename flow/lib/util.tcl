@@ -1,0 +1,94 @@
+# Flow library: kit loading, constraints, databases and reports
+
+proc flow_read_kit {corner_names} {
+    global kit_dir
+    foreach lef [kit_lefs] {
+        read_lef $lef
+    }
+    # Known warnings of the kit's Liberty
+    suppress_message STA 1212
+    define_corners {*}$corner_names
+    foreach corner $corner_names {
+        foreach lib [grade_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc flow_read_netlist {path} {
+    global design kit_dir
+    read_verilog $path
+    link_design $design
+    source $kit_dir/setRC.tcl
+}
+
+proc flow_read_db {path} {
+    global kit_dir
+    read_db $path
+    source $kit_dir/setRC.tcl
+}
+
+# A constraint that matches nothing is an error here, not a warning. The flow
+# leaves scan_en free in every mode (see the SDC).
+proc flow_read_sdc {path} {
+    set ::env(FLOW_SCAN_FREE) 1
+    tee -variable captured -quiet "read_sdc $path"
+    puts $captured
+    set warnings [regexp -all -line {^\[WARNING STA-[0-9]+\].*$} $captured]
+    if {$warnings} {
+        error "flow: $path gave $warnings warnings"
+    }
+}
+
+proc flow_stage_begin {name} {
+    global build_dir stage_name stage_start
+    set stage_name $name
+    set stage_start [clock milliseconds]
+    file mkdir $build_dir/reports
+    set_thread_count $::env(FLOW_THREADS)
+}
+
+proc flow_stage_end {database} {
+    global build_dir stage_name stage_start
+    write_db $build_dir/$database
+    set seconds [expr {([clock milliseconds] - $stage_start) / 1000.0}]
+    puts [format "flow: %s done in %.0f s, peak memory %s" $stage_name $seconds [flow_peak_memory]]
+}
+
+proc flow_peak_memory {} {
+    set status [read [open /proc/self/status]]
+    if {[regexp {VmHWM:\s+(\d+) kB} $status -> kilobytes]} {
+        return [format "%.1f GB" [expr {$kilobytes / 1048576.0}]]
+    }
+    return unknown
+}
+
+proc flow_report {name} {
+    global build_dir
+    set path $build_dir/reports/$name.rpt
+    tee -file $path -quiet {report_design_area}
+    tee -file $path -append -quiet {report_tns}
+    tee -file $path -append -quiet {report_wns}
+    tee -file $path -append -quiet {report_worst_slack -min}
+    tee -file $path -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    tee -file $path -append -quiet {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
+    tee -file $path -append -quiet {report_checks -path_delay min -group_path_count 3}
+    puts [read [open $path]]
+}
+
+# Cells and area by kind, without taps and fill
+proc flow_cell_summary {} {
+    set counts [dict create]
+    set areas [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set type [$master getType]
+        if {$type eq "CORE_WELLTAP" || $type eq "CORE_SPACER"} continue
+        set kind [expr {[$master isBlock] ? "macro" : "cell"}]
+        if {[regexp {^(SDF|DFF)} [$master getName]]} { set kind flop }
+        dict incr counts $kind
+        if {![dict exists $areas $kind]} { dict set areas $kind 0.0 }
+        dict set areas $kind [expr {[dict get $areas $kind] + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+    return [list $counts $areas]
+}
