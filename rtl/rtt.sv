@@ -229,6 +229,7 @@ module rtt
     .head_mask   (head_mask),
     .grant       (grant),
     .sent_data   (sent_data),
+    .link_up     (link_up[3:0]),
     .peer_ready  (peer_ready[3:0]),
     .tx_credit   (tx_credit),
     .tx_valid    (tx_valid),

@@ -15,6 +15,7 @@ module rtt_switch
   input  logic [LINK_PORTS-1:0][WAVELET_BITS-1:0]   sent_data,
 
   // link senders, in route bit order (north, south, east, west)
+  input  logic [3:0]                                link_up,
   input  logic [3:0]                                peer_ready,
   input  logic [3:0]                                tx_credit,
   output logic [3:0]                                tx_valid,
@@ -60,6 +61,8 @@ module rtt_switch
   endfunction
 
   logic [LINKS-1:0]                       credit_q;
+  logic [LINKS-1:0]                       link_was_up;
+  logic [LINKS-1:0]                       credit_in;
   logic [LINKS-1:0][LINK_COUNT_BITS-1:0]  link_credits;
   logic [LINKS-1:0]                       link_room;
   logic [LINKS-1:0][LINK_PORTS-1:0]       link_higher;
@@ -84,10 +87,16 @@ module rtt_switch
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_q <= '0;
+      link_was_up <= '0;
     end else begin
       credit_q <= tx_credit;
+      link_was_up <= link_up;
     end
   end
+
+  // A pulse counts only if our link_up was 1 at the port with it. After a two-cycle reset the peer can still
+  // deliver a grant it made before it saw us go down, in our first cycle out of reset, and that one must be lost.
+  assign credit_in = credit_q & link_was_up;
 
   // link allocation
   for (genvar o = 0; o < LINKS; o++) begin : g_link
@@ -98,7 +107,7 @@ module rtt_switch
     end
 
     // A credit returned in this cycle already counts as room.
-    assign link_room[o] = peer_ready[o] & ((link_credits[o] != '0) | credit_q[o]);
+    assign link_room[o] = peer_ready[o] & ((link_credits[o] != '0) | credit_in[o]);
     assign link_grant[o] = round_robin(request, link_higher[o]) & {LINK_PORTS{link_room[o]}};
 
     always_ff @(posedge clk) begin
@@ -112,7 +121,7 @@ module rtt_switch
         if (!peer_ready[o]) begin
           link_credits[o] <= '0;
         end else begin
-          link_credits[o] <= link_credits[o] + LINK_COUNT_BITS'(credit_q[o]) - LINK_COUNT_BITS'(link_grant[o] != '0);
+          link_credits[o] <= link_credits[o] + LINK_COUNT_BITS'(credit_in[o]) - LINK_COUNT_BITS'(link_grant[o] != '0);
         end
       end
     end
