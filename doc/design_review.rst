@@ -93,9 +93,11 @@ protocol model (``make model``, with the faulty variants of
        fabric reset either replays the last write, leaves the tile busy for
        ever, or acknowledges a command it never performed.
      - Four-phase level handshake. The fabric captures the command on the
-       rising edge of its synchronised request, and each reset returns only
-       its own side to idle. A ring reset cannot invent a command, and a
-       fabric reset can at most repeat the command in flight.
+       rising edge of its synchronised request. A ring reset cannot invent a
+       command. The ring model then showed that a fabric reset that cleared
+       the fabric side could slip the handshake by one acknowledge, so that
+       side is cleared only while both domains are in reset, and a fabric
+       reset never repeats a command.
      - bench ``resets`` (ring reset alone and fabric reset alone in the
        middle of a ring write, then a ring access in the first cycle after
        each); bench ``ring``; ring model, with the toggle variant seen to

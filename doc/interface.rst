@@ -259,12 +259,13 @@ Bit  Output
 
 A wavelet is copied to every output whose bit is set. The copies can leave in
 different cycles. The wavelet stays at the head of its input buffer until
-every copy has left, and the wavelets behind it wait. A wavelet whose mask is
-0 is dropped in the receiver, and its entry is freed. A wavelet may be routed
+every copy has left, and the wavelets behind it wait. A wavelet may be routed
 back out of the link it came in on.
 
 The route table resets to 0, so every wavelet is dropped until routes are
-loaded. A wavelet looks up its route once, on entry to its buffer, and all its
+loaded. A wavelet whose mask is 0 still takes a buffer entry and keeps its
+place in order, and it is dropped in the cycle after it reaches the head,
+which frees the entry. A wavelet looks up its route once, on entry to its buffer, and all its
 copies follow that one mask.
 
 Each output picks among the inputs that want it in round-robin order. Two
@@ -574,6 +575,12 @@ crossing is idle when both are 0. A complete handshake takes a few
 ``ring_clk`` cycles, during which the stage answers busy to other addressed
 commands.
 
+The handshake relies on two bounds. ``clk`` must run at least nine times as
+fast as ``ring_clk``, which func mode gives with a ratio of ten, and the
+``clk`` side raises its acknowledge within 8 ``clk`` cycles of capturing a
+command. In shift mode both clocks run at 100 MHz and the ring carries no
+commands.
+
 Resets
 ======
 
@@ -631,11 +638,15 @@ acknowledge is lost. A command that had not been taken is never performed.
 After a ring reset the stage answers busy until the ``clk`` side has dropped
 its acknowledge, and then takes commands again.
 
-A fabric reset alone returns the ``clk`` side of the crossing to idle. If a
-command was in flight, the ``clk`` side sees the request again after its
-reset and performs the command once more, on the cleared tables. So a fabric
-reset can at most repeat the command in flight, and never performs a command
-that was not sent.
+The ``clk`` side of the crossing is cleared only while both resets are
+asserted, as at power-up. A fabric reset alone leaves it running, so the
+handshake in flight completes normally. A command that is being performed
+when the fabric resets still gets its acknowledge. A command that was taken
+before the ring side saw the fabric reset is held and performed once, when
+the fabric leaves reset, on the cleared tables. A fabric reset therefore
+never repeats a command, never loses one that went out done, and never
+performs one that was not sent. If both domains reset before a taken command
+is performed, it is dropped with everything else.
 
 Collisions
 ==========

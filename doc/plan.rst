@@ -319,14 +319,25 @@ Step  Action
 6     ring side sees ack low: the crossing is idle
 ====  ======================================================================
 
-Each reset returns only its own side to idle (DR-6). A ring reset clears req
-at its next ``ring_clk`` edge, by which time the ``clk`` side has long seen
-it, so a taken command is always performed and only its acknowledge is lost.
-The ring side's ack synchroniser resets to 1, so after a ring reset the stage
-waits for the real ack to fall before it takes another command. A fabric
-reset clears ack and the ``clk`` side's req synchroniser. If req is still
-high, the ``clk`` side sees it rise again after its reset and performs the
-command once more. Neither reset can make a write that was never sent.
+A level handshake, unlike a toggle, cannot be fooled by a reset into seeing
+a command that was never sent (DR-6). A ring reset clears req at its next
+``ring_clk`` edge, by which time the ``clk`` side has long seen it, so a
+taken command is always performed and only its acknowledge is lost. The ring
+side's ack synchroniser resets to 1, so after a ring reset the stage waits
+for the real ack to fall before it takes another command.
+
+The ``clk`` side of the crossing is cleared only while both resets are
+asserted. A fabric reset alone leaves it running, so a command captured
+during the reset is performed when the reset ends, and a command in progress
+still gets its ack. We first had the fabric reset clear the ``clk`` side,
+which allowed one repeat of the command in flight, but the ring model showed
+that this can put the ring side one acknowledge behind (see `Protocol
+models`_). Clearing the ``clk`` side needs ``ring_rst_n`` synchronised into
+``clk``.
+
+The handshake assumes that ``clk`` runs at least nine times as fast as
+``ring_clk`` (ten in func mode), and that the ``clk`` side acknowledges
+within 8 cycles of capturing a command.
 
 Resets
 ======
@@ -548,6 +559,24 @@ before the neighbour saw this tile's reset can arrive with no credit
 outstanding in normal operation, so the specification drops it without
 calling it a fault of the neighbour, and that the injection port is sound
 only if the core never resets without the block.
+
+The ring model found that a short fabric reset while the acknowledge was
+crossing back made the ring side complete the next command on the repeat's
+acknowledge. From then on the ring side was one acknowledge behind, so a
+later fabric reset could lose a command that had gone out done, and a read
+could return the previous command's data. The fix is to clear the ``clk``
+side of the crossing only while both domains are in reset. The model also
+bounds what the crossing assumes: it passes with at least 9 ``clk`` edges per
+``ring_clk`` cycle and an acknowledge within 16 ``clk`` cycles of capture,
+and we specify 8 to keep a margin.
+
+The pipeline model covers the counter table, the two-stage ready select, the
+dispatch stages with their credit count, the task register and the re-arm,
+cycle by cycle, with two handlers, fan-ins up to 2 and a count that
+saturates at -3. A ghost count, kept without saturation, checks that every
+complete round gives exactly one task. Its broken variants include the
+re-arm that readies only at zero (DR-2), the ready bit cleared one stage late
+(DR-4) and a registered ``core_task_ready`` (DR-1).
 
 Size and speed
 ==============
