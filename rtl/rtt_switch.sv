@@ -183,13 +183,22 @@ module rtt_switch
   end
 
   // crossbar and output registers
-  always_comb begin
-    for (int o = 0; o < OUTPUTS; o++) begin
-      crossbar[o] = '0;
+  for (genvar o = 0; o < OUTPUTS; o++) begin : g_crossbar
+    logic [LINK_PORTS-1:0][WAVELET_BITS-1:0] selected;
+    logic [WAVELET_BITS-1:0]                 merged;
+
+    for (genvar i = 0; i < LINK_PORTS; i++) begin : g_input
+      assign selected[i] = sent_data[i] & {WAVELET_BITS{out_grant_q[o][i]}};
+    end
+
+    always_comb begin
+      merged = '0;
       for (int i = 0; i < LINK_PORTS; i++) begin
-        crossbar[o] = crossbar[o] | (sent_data[i] & {WAVELET_BITS{out_grant_q[o][i]}});
+        merged = merged | selected[i];
       end
     end
+
+    assign crossbar[o] = merged;
   end
 
   always_ff @(posedge clk) begin
