@@ -100,6 +100,7 @@ module rtt
 
   logic reset_n;
   logic ring_reset_n;
+  logic ring_reset_clk_n;
 
   logic [LINK_PORTS-1:0]                    rx_valid;
   logic [LINK_PORTS-1:0][WAVELET_BITS-1:0]  rx_data;
@@ -141,6 +142,14 @@ module rtt
     .async_reset_n (rst_n),
     .test_mode     (test_mode),
     .reset_n       (reset_n)
+  );
+
+  // The ring reset as seen in clk, for the clk side of the ring crossing
+  rtt_reset_sync u_ring_reset_to_clk_sync (
+    .clk           (clk),
+    .async_reset_n (ring_rst_n),
+    .test_mode     (test_mode),
+    .reset_n       (ring_reset_clk_n)
   );
 
   rtt_reset_sync u_ring_reset_sync (
@@ -251,22 +260,23 @@ module rtt
 
   // register ring
   rtt_ring u_ring (
-    .ring_clk       (ring_clk),
-    .ring_reset_n   (ring_reset_n),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data),
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .cfg_valid      (cfg_valid),
-    .cfg_write      (cfg_write),
-    .cfg_table      (cfg_table),
-    .cfg_index      (cfg_index),
-    .cfg_data       (cfg_data),
-    .cfg_done       (route_done | trigger_done),
-    .cfg_rdata      (route_rdata | trigger_rdata),
-    .error_pulse    (error_pulse)
+    .ring_clk         (ring_clk),
+    .ring_reset_n     (ring_reset_n),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data),
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .ring_reset_clk_n (ring_reset_clk_n),
+    .cfg_valid        (cfg_valid),
+    .cfg_write        (cfg_write),
+    .cfg_table        (cfg_table),
+    .cfg_index        (cfg_index),
+    .cfg_data         (cfg_data),
+    .cfg_done         (route_done | trigger_done),
+    .cfg_rdata        (route_rdata | trigger_rdata),
+    .error_pulse      (error_pulse)
   );
 
   // task trigger

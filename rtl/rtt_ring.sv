@@ -19,6 +19,7 @@ module rtt_ring
   // fabric domain
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  ring_reset_clk_n,
   output logic                  cfg_valid,
   output logic                  cfg_write,
   output logic [3:0]            cfg_table,
@@ -69,6 +70,7 @@ module rtt_ring
   logic [27:0] buffer_data;
 
   // fabric side
+  logic        crossing_reset_n;
   logic        req_seen;
   logic        alive;
   logic        captured;
@@ -78,6 +80,8 @@ module rtt_ring
   logic        in_range;
   logic        forward;
   logic        local_answer;
+  logic        unit_finish;
+  logic        unit_reset;
   logic        error_clear;
   logic [27:0] local_data;
   logic [27:0] cross_read_data;
@@ -207,12 +211,17 @@ module rtt_ring
   );
 
   // fabric side
+  // The clk side of the crossing is cleared only when both domains are in reset. A fabric reset alone lets the
+  // handshake in flight finish, and a command captured during it waits for the fabric to leave reset, so the
+  // ring side never sees an acknowledge that does not belong to its request.
+  assign crossing_reset_n = reset_n | ring_reset_clk_n;
+
   rtt_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_req_sync (
     .clk      (clk),
-    .reset_n  (reset_n),
+    .reset_n  (crossing_reset_n),
     .async_in (req),
     .sync_out (req_seen)
   );
@@ -240,30 +249,35 @@ module rtt_ring
   // Indexes above 63, the error table and tables 8 to 15 are answered here.
   assign in_range = command_index[7:TAG_BITS] == '0;
   assign forward = in_range & (command_table != TABLE_ERRORS) & !command_table[3];
-  assign local_answer = captured & !forward;
+  assign local_answer = captured & reset_n & !forward;
   assign error_clear = local_answer & in_range & command_write & (command_table == TABLE_ERRORS);
   assign local_data = (in_range & !command_write & (command_table == TABLE_ERRORS)) ? 28'(errors) : '0;
 
-  assign cfg_valid = captured & forward;
+  assign cfg_valid = captured & reset_n & forward;
   assign cfg_write = command_write;
   assign cfg_table = command_table;
   assign cfg_index = command_index[TAG_BITS-1:0];
   assign cfg_data = command_data;
 
+  // A fabric reset ends a command in the units, which then never answer, so the command goes back to waiting
+  // for the fabric and is performed again on the cleared tables.
+  assign unit_finish = pending & cfg_done;
+  assign unit_reset = pending & !cfg_done & !reset_n;
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!crossing_reset_n) begin
       captured <= 1'b0;
       pending <= 1'b0;
       ack <= 1'b0;
     end else begin
-      captured <= start;
+      captured <= start | (captured & !reset_n) | unit_reset;
       if (cfg_valid) begin
         pending <= 1'b1;
-      end else if (cfg_done) begin
+      end else if (unit_finish | unit_reset) begin
         pending <= 1'b0;
       end
       // A request withdrawn by a ring reset gets its command performed but no ack.
-      if ((local_answer | (pending & cfg_done)) & req_seen) begin
+      if ((local_answer | unit_finish) & req_seen) begin
         ack <= 1'b1;
       end else if (!req_seen) begin
         ack <= 1'b0;
@@ -271,11 +285,11 @@ module rtt_ring
     end
   end
 
-  // Not reset, so that a fabric reset never changes data the ring side may be sampling.
+  // Not reset, so that no reset changes data the ring side may be sampling.
   always_ff @(posedge clk) begin
     if (local_answer) begin
       cross_read_data <= local_data;
-    end else if (pending & cfg_done) begin
+    end else if (unit_finish) begin
       cross_read_data <= cfg_rdata;
     end
   end
