@@ -1,10 +1,9 @@
 // Register ring stage and its crossing into the fabric clock.
-// On ring_clk each word passes through an input and an output register. A word addressed to this tile (hop count
-// zero) is taken when the crossing is idle and the fabric is out of reset, otherwise it goes out busy for the host
-// to repeat. A taken command sits in an unreset holding register and crosses by a four-phase req/ack handshake.
-// The fabric side captures it on the rising synchronised req, hands it to the table owners over the cfg bus, keeps
-// the sticky error bits, and raises ack with the read data held stable. A read completes on a later pass, when the
-// host repeats it and finds its data in the read buffer.
+// Each word passes an input and an output register on ring_clk, and a word whose hop count is zero addresses this
+// tile. It is taken when the crossing is idle and the fabric is up, or else goes out busy for the host to repeat.
+// A taken command waits in an unreset holding register and crosses by a four-phase req/ack handshake, and the clk
+// side hands it to the table owners over the cfg bus. A read returns its data on a later pass of the same command,
+// from the stage's read buffer.
 module rtt_ring
   import rtt_pkg::*;
 (
