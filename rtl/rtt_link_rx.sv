@@ -82,9 +82,9 @@ module rtt_link_rx
   // route lookup
   assign lookup_tag = in_data[PAYLOAD_BITS +: TAG_BITS];
 
-  // A wavelet that arrives without a credit is a protocol error of the peer and is dropped. A wavelet with an
-  // empty route is written all the same and leaves as soon as it is the head, which keeps the route lookup off
-  // the pointer, count and clock-gate enable paths.
+  // A wavelet without an outstanding credit is dropped. After our own reset it is one that the peer sent before it
+  // saw link_up fall. A wavelet with an empty route is written all the same and leaves as soon as it is the head,
+  // which keeps the route lookup off the pointer, count and clock-gate enable paths.
   assign accept = in_valid & peer_up_q & (outstanding != '0);
 
   // buffer entries
