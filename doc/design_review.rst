@@ -97,7 +97,7 @@ protocol model (``make model``, with the faulty variants of
        command. The ring model then showed that a fabric reset that cleared
        the fabric side could slip the handshake by one acknowledge, so that
        side is cleared only while both domains are in reset, and a fabric
-       reset never repeats a command.
+       reset can no longer put the handshake out of step.
      - bench ``resets`` (ring reset alone and fabric reset alone in the
        middle of a ring write, then a ring access in the first cycle after
        each); bench ``ring``; ring model, with the toggle variant seen to

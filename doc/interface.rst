@@ -640,13 +640,17 @@ its acknowledge, and then takes commands again.
 
 The ``clk`` side of the crossing is cleared only while both resets are
 asserted, as at power-up. A fabric reset alone leaves it running, so the
-handshake in flight completes normally. A command that is being performed
-when the fabric resets still gets its acknowledge. A command that was taken
-before the ring side saw the fabric reset is held and performed once, when
-the fabric leaves reset, on the cleared tables. A fabric reset therefore
-never repeats a command, never loses one that went out done, and never
-performs one that was not sent. If both domains reset before a taken command
-is performed, it is dropped with everything else.
+handshake in flight completes normally and is acknowledged once. A command
+that was taken before the ring side saw the fabric reset is held and
+performed when the fabric leaves reset, on the cleared tables. A command that
+the tables were performing when the fabric reset is issued to them again
+when the reset ends, and acknowledged then. Such a write can reach its table
+twice, before and after the reset, which matters only for the descriptor
+macros, where the value is the same. Such a read returns the table as it is
+after the reset. A fabric reset therefore never loses a command that went out
+done, never performs one that was not sent, and never puts the handshake out
+of step. If both domains reset before a taken command is performed, it is
+dropped with everything else.
 
 Collisions
 ==========

@@ -328,8 +328,9 @@ for the real ack to fall before it takes another command.
 
 The ``clk`` side of the crossing is cleared only while both resets are
 asserted. A fabric reset alone leaves it running, so a command captured
-during the reset is performed when the reset ends, and a command in progress
-still gets its ack. We first had the fabric reset clear the ``clk`` side,
+during the reset is performed when the reset ends, and a command that the
+tables were performing is issued to them again after the reset and then
+acknowledged. We first had the fabric reset clear the ``clk`` side,
 which allowed one repeat of the command in flight, but the ring model showed
 that this can put the ring side one acknowledge behind (see `Protocol
 models`_). Clearing the ``clk`` side needs ``ring_rst_n`` synchronised into
