@@ -196,8 +196,9 @@ fabric behind it (DR-3). A dequeue request waits in a 4-entry request queue,
 and one that has waited four cycles takes its bank once. ``core_deq_ready``
 comes from a flop and means room for two more requests, which covers the
 input register and the ready register. Responses return in request order.
-Count-only arrivals need no bank, and two arrivals in one cycle go to
-different banks, so they never name the same handler.
+Count-only arrivals need no bank. Two stores accepted in one cycle go to
+different banks, and two counted arrivals to different handlers, because
+each counter entry takes one decrement per cycle.
 
 Counter semantics
 =================
