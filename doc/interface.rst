@@ -347,9 +347,10 @@ priority      2       dispatch level, 3 highest
 Every field is 0 after ``rst_n``, so every handler starts disabled at
 priority 0.
 
-The rules below apply once per cycle to each handler. Two arrivals applied in
-one cycle always belong to different handlers, because they come from
-different banks, and at most one re-arm is applied per cycle.
+The rules below apply once per cycle to each handler. Two counted arrivals
+applied in one cycle always belong to different handlers, because the
+arrival unit never accepts two for one handler together, and at most one
+re-arm is applied per cycle.
 
 .. list-table::
    :header-rows: 1
