@@ -56,6 +56,8 @@ module rtt_link_rx
   logic [4:0]              remaining;
   logic                    pop;
   logic [PTR_BITS-1:0]     next_ptr;
+  logic [COUNT_BITS-1:0]   occupancy_kept;
+  logic [COUNT_BITS-1:0]   occupancy_popped;
   logic [4:0]              next_head;
 
   // boundary registers
@@ -115,6 +117,10 @@ module rtt_link_rx
   assign pop = (occupancy != '0) & (remaining == '0);
   assign next_ptr = read_ptr + 1'b1;
 
+  // Both counts are ready before the grants, which arrive late and only select.
+  assign occupancy_kept = occupancy + COUNT_BITS'(accept);
+  assign occupancy_popped = occupancy_kept - COUNT_BITS'(1);
+
   always_comb begin
     if (remaining != '0) begin
       next_head = remaining;
@@ -135,8 +141,8 @@ module rtt_link_rx
       head_mask_q <= '0;
     end else begin
       write_ptr <= write_ptr + PTR_BITS'(accept);
-      read_ptr <= read_ptr + PTR_BITS'(pop);
-      occupancy <= occupancy + COUNT_BITS'(accept) - COUNT_BITS'(pop);
+      read_ptr <= pop ? next_ptr : read_ptr;
+      occupancy <= pop ? occupancy_popped : occupancy_kept;
       head_mask_q <= next_head;
     end
   end

@@ -65,6 +65,8 @@ module rtt_switch
   logic [LINKS-1:0]                       credit_in;
   logic [LINKS-1:0][LINK_COUNT_BITS-1:0]  link_credits;
   logic [LINKS-1:0]                       link_room;
+  logic [LINKS-1:0][LINK_COUNT_BITS-1:0]  link_credits_kept;
+  logic [LINKS-1:0][LINK_COUNT_BITS-1:0]  link_credits_sent;
   logic [LINKS-1:0][LINK_PORTS-1:0]       link_higher;
   logic [LINKS-1:0][LINK_PORTS-1:0]       link_grant;
 
@@ -106,6 +108,10 @@ module rtt_switch
       assign request[i] = head_mask[i][o];
     end
 
+    // Both counts are ready before the grant, which arrives late and only selects.
+    assign link_credits_kept[o] = link_credits[o] + LINK_COUNT_BITS'(credit_in[o]);
+    assign link_credits_sent[o] = link_credits_kept[o] - LINK_COUNT_BITS'(1);
+
     // A credit returned in this cycle already counts as room.
     assign link_room[o] = peer_ready[o] & ((link_credits[o] != '0) | credit_in[o]);
     assign link_grant[o] = round_robin(request, link_higher[o]) & {LINK_PORTS{link_room[o]}};
@@ -120,8 +126,10 @@ module rtt_switch
         end
         if (!peer_ready[o]) begin
           link_credits[o] <= '0;
+        end else if (link_grant[o] != '0) begin
+          link_credits[o] <= link_credits_sent[o];
         end else begin
-          link_credits[o] <= link_credits[o] + LINK_COUNT_BITS'(credit_in[o]) - LINK_COUNT_BITS'(link_grant[o] != '0);
+          link_credits[o] <= link_credits_kept[o];
         end
       end
     end
@@ -153,11 +161,17 @@ module rtt_switch
   end
 
   for (genvar l = 0; l < RAMP_LANES; l++) begin : g_ramp_credits
+    logic [RAMP_COUNT_BITS-1:0] ramp_credits_kept;
+    logic [RAMP_COUNT_BITS-1:0] ramp_credits_sent;
+
+    assign ramp_credits_kept = ramp_credits[l] + RAMP_COUNT_BITS'(ramp_credit[l]);
+    assign ramp_credits_sent = ramp_credits_kept - RAMP_COUNT_BITS'(1);
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         ramp_credits[l] <= RAMP_COUNT_BITS'(RAMP_FIFO_DEPTH);
       end else begin
-        ramp_credits[l] <= ramp_credits[l] + RAMP_COUNT_BITS'(ramp_credit[l]) - RAMP_COUNT_BITS'(ramp_grant[l] != '0);
+        ramp_credits[l] <= (ramp_grant[l] != '0) ? ramp_credits_sent : ramp_credits_kept;
       end
     end
   end
