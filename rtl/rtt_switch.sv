@@ -82,7 +82,8 @@ module rtt_switch
   logic [OUTPUTS-1:0][LINK_PORTS-1:0]     out_grant;
   logic [OUTPUTS-1:0][LINK_PORTS-1:0]     out_grant_q;
   logic [OUTPUTS-1:0]                     out_valid;
-  logic [OUTPUTS-1:0][WAVELET_BITS-1:0]   out_data;
+  logic [LINKS-1:0][WAVELET_BITS-1:0]     link_data;
+  logic [RAMP_LANES-1:0][WAVELET_BITS-1:0] lane_data;
   logic [OUTPUTS-1:0][WAVELET_BITS-1:0]   crossbar;
 
   // credit inputs
@@ -225,13 +226,22 @@ module rtt_switch
     end
   end
 
+  // Link data is 0 in reset, as the port table requires. The ramp lanes stay inside the block and need no reset.
   always_ff @(posedge clk) begin
-    out_data <= crossbar;
+    if (!reset_n) begin
+      link_data <= '0;
+    end else begin
+      link_data <= crossbar[LINKS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_data <= crossbar[OUTPUTS-1:LINKS];
   end
 
   assign tx_valid = out_valid[LINKS-1:0];
-  assign tx_data = out_data[LINKS-1:0];
+  assign tx_data = link_data;
   assign ramp_valid = out_valid[OUTPUTS-1:LINKS];
-  assign ramp_data = out_data[OUTPUTS-1:LINKS];
+  assign ramp_data = lane_data;
 
 endmodule
