@@ -145,15 +145,19 @@ protocol model (``make model``, with the faulty variants of
        (1.09 x 1.10) and early 0.90, at SS.
      - ``signoff`` SDC check; grade check reading the derates from the SDC
 
-The review also recomputed these budgets and found no fault: the outline of
-104 x 209 um at 56%; the pins per edge against the track pitch; north and
-south port wires of about 110 um at about 220 ps against 470 ps; the SRAM
-read into capture flops beside the pins; the router hop of 4 cycles and the
-ramp-to-task latency of 7, both with no cycle to spare; a credit round trip
-of 7 to 8 cycles within the 8-entry buffers; and an ``ICGx8DC`` gate driving
-a 45-flop buffer entry in 37 ps at SS. The up signals of DR-5 add two pins to
-every link edge and one to the west edge, which the pin count in the plan
-includes.
+The review also recomputed these budgets and found no fault:
+
+- the outline of 104 x 209 um at 56%
+- the pins per edge against the track pitch
+- north and south port wires of about 110 um, at about 220 ps against 470 ps
+- the SRAM read into capture flops beside the pins
+- the router hop of 4 cycles and the ramp-to-task latency of 7, both with no
+  cycle to spare
+- a credit round trip of 7 to 8 cycles within the 8-entry buffers
+- an ``ICGx8DC`` gate driving a 45-flop buffer entry in 37 ps at SS
+
+The up signals of DR-5 add two pins to every link edge and one to the west
+edge, which the pin count in the plan includes.
 
 Static IR drop could not be judged from the plan, which gave no strap
 pitches above M6. It is covered by the IR-drop check of ``signoff`` on the

@@ -226,11 +226,11 @@ the neighbour made before it saw the reset, and is ignored. The neighbour's
 first new grant reaches the port two cycles after ``<dir>_link_up`` rises.
 Seen at the ports, this means:
 
-- ``<dir>_tx_valid`` is 1 only while ``<dir>_link_up`` is 1;
-- from the cycle in which ``<dir>_peer_up`` rises, the wavelets sent never
-  outnumber the credit pulses received in cycles with both up signals at 1;
-- a wavelet can go out three cycles after the credit pulse that allows it;
-- wavelets are still sent for up to two cycles after ``<dir>_peer_up`` falls,
+- ``<dir>_tx_valid`` is 1 only while ``<dir>_link_up`` is 1.
+- From the cycle in which ``<dir>_peer_up`` rises, the wavelets sent never
+  outnumber the credit pulses received in cycles with both up signals at 1.
+- A wavelet can go out three cycles after the credit pulse that allows it.
+- Wavelets are still sent for up to two cycles after ``<dir>_peer_up`` falls,
   and are lost with the neighbour's reset.
 
 The core, as the sender on the injection port, must follow the same rules.
@@ -599,15 +599,15 @@ Fabric reset
 
 While ``rst_n`` is asserted or its synchroniser holds it:
 
-- every link and core output in the port tables with a reset value is 0,
-  including ``<dir>_link_up`` and ``core_inj_up``;
-- every ``clk`` input is ignored, so no port accepts a transfer;
-- the route, fan-in, priority and state tables, the error bits, the queue
+- Every link and core output in the port tables with a reset value is 0,
+  including ``<dir>_link_up`` and ``core_inj_up``.
+- Every ``clk`` input is ignored, so no port accepts a transfer.
+- The route, fan-in, priority and state tables, the error bits, the queue
   pointers, the link buffers and the credit counters are cleared, and every
-  wavelet held in the block is lost;
-- the descriptor macros and the queue banks keep their contents, which are
-  not used until rewritten;
-- the ring keeps passing words, and every addressed command goes out busy.
+  wavelet held in the block is lost.
+- The descriptor macros and the queue banks keep their contents, which are
+  not used until rewritten.
+- The ring keeps passing words, and every addressed command goes out busy.
 
 In the first cycle after the fabric reset, ``<dir>_link_up``,
 ``core_inj_up`` and ``core_deq_ready`` are still 0. They are 1 from the next

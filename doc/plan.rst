@@ -586,7 +586,7 @@ Size and speed
 ``HANDLERS`` is 64 as planned. It may be 32, 48 or 64, and the value is
 chosen at first synthesis as the one whose cell count is nearest 50,000. The
 cell count at 64 handlers comes from the first synthesis run and is recorded
-with that run; until then the area table above rests on the plan's estimate.
+with that run. Until then the area table above rests on the plan's estimate.
 
 The block sustains one wavelet per cycle on every router port, two arrivals
 per cycle to different banks and one dispatch per cycle, with a 4-cycle hop
