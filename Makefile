@@ -17,7 +17,7 @@ export FLOW_HOME FLOW_THREADS BLOCK_SETUP RTL_FILES
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 FLOW_LIBRARY := flow/lib/util.tcl $(BLOCK_SETUP)
 
-.PHONY: all ci kit synth floorplan place images ci-flow test-grade test-floorplan-check clean-flow FORCE
+.PHONY: all ci kit synth floorplan place congestion images ci-flow test-grade test-floorplan-check clean-flow FORCE
 all: place
 
 # CI: each part adds its own prerequisite to ci, here and in mk/*.mk
@@ -82,6 +82,13 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.hash
 	$(call run_logged,3_place,$(OPENROAD) flow/lib/place.tcl)
 
 place: $(BUILD)/3_place.odb
+
+# Congestion at placement, from a global route that is not kept
+$(REPORTS)/3_place_congestion.log: $(BUILD)/3_place.odb flow/lib/congestion.tcl
+	$(call run_logged,3_place_congestion,$(OPENROAD) flow/lib/congestion.tcl)
+	@sed -n '/GRT-0096/,/^Total/p' $(LOGS)/3_place_congestion.log | tee $@
+
+congestion: $(REPORTS)/3_place_congestion.log
 
 # Layout pictures
 $(REPORTS)/%.png: $(BUILD)/%.odb flow/lib/image.tcl flow/lib/image.py

@@ -27,19 +27,29 @@ set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set site_width [expr {[[lindex [$block getRows] 0] getSpacing] / $dbu}]
 set tolerance 0.001
 
-# Utilization at synthesis: cells and macros over the core
+# Utilization at synthesis: the netlist's cells and macros, at their LEF
+# sizes, over the core
 set synth_report $build_dir/reports/synth_stat.txt
-set synth_area ""
+set synth_area 0.0
+set unknown {}
 if {[file exists $synth_report]} {
-    regexp {Chip area for module '\\rtt': ([0-9.]+)} [read [open $synth_report]] -> synth_area
+    foreach line [split [read [open $synth_report]] \n] {
+        if {![regexp {^\s+([0-9]+)\s+[0-9][0-9.eE+-]*\s+(\S+_ASAP7_75t_\S+|fakeram\S+)$} $line -> count cell_name]} continue
+        set master [[ord::get_db] findMaster $cell_name]
+        if {$master eq "NULL"} {
+            lappend unknown $cell_name
+            continue
+        }
+        set synth_area [expr {$synth_area + $count * [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    }
 }
-if {$synth_area eq ""} {
-    result utilization 0 "no synthesis area in $synth_report"
+if {$synth_area == 0.0 || [llength $unknown]} {
+    result utilization 0 "no synthesis figure in $synth_report [join $unknown]"
 } else {
     set synth_utilization [expr {$synth_area / $core_area}]
     result utilization [expr {abs($synth_utilization - $utilization) <= 0.01}] \
-        [format "synthesis %.1f%% of the %.0f um2 core, target %.0f%% within 1 point" \
-            [expr {100 * $synth_utilization}] $core_area [expr {100 * $utilization}]]
+        [format "synthesis %.0f um2, %.1f%% of the %.0f um2 core, target %.0f%% within 1 point" \
+            $synth_area [expr {100 * $synth_utilization}] $core_area [expr {100 * $utilization}]]
 }
 
 # Placed utilization: cells, taps and macros over the core

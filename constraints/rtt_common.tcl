@@ -35,13 +35,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load $port_load [all_outputs]
 set_load $link_load($rtt_mode) $link_outputs
 
-# Scan enable is held off in func and on in shift. The flow leaves it free,
-# so that its tree is buffered and the shift paths are repaired too.
+# Scan enable and test mode are held off in func and on in shift. The flow
+# leaves both free, so that their nets are buffered and the shift and reset
+# bypass paths are repaired too.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
+    # Scan enable: off in func, on in shift
     set_case_analysis $test_value [get_ports scan_en]
+    # Test mode bypasses the reset synchronisers in shift only
+    set_case_analysis $test_value [get_ports test_mode]
 }
-# Test mode bypasses the reset synchronisers in shift only
-set_case_analysis $test_value [get_ports test_mode]
 
 # Port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -7,16 +7,32 @@ flow_read_db $build_dir/3_place.odb
 flow_read_sdc $sdc_func
 set failures {}
 
-# Every endpoint constrained, every register clocked
+# Every endpoint constrained, every register clocked. The asynchronous resets
+# have no input delay (the SDC bounds them by set_max_delay), and the SI pins
+# of scan flops are open until the chains are stitched.
+set stitched 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set scan_in [$inst findITerm SI]
+    if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"} {
+        set stitched 1
+        break
+    }
+}
 tee -variable setup_report -quiet {check_setup -verbose}
 puts $setup_report
-if {[string trim $setup_report] ne ""} {
-    lappend failures "check_setup reports problems"
+set section ""
+set problems {}
+foreach line [split $setup_report \n] {
+    if {[regexp {^Warning: (.*)$} $line -> section]} continue
+    set item [string trim $line]
+    if {$item eq ""} continue
+    if {[string match "*missing set_input_delay*" $section] && $item in $async_inputs} continue
+    if {[string match "*unconstrained endpoints*" $section] && !$stitched && [string match */SI $item]} continue
+    lappend problems "$section: $item"
 }
-tee -variable unconstrained -quiet {report_checks -unconstrained -path_delay max -format end -group_path_count 1000}
-if {[regexp -line {^\S+\s+\(unconstrained\)} $unconstrained] || [regexp {unconstrained} $unconstrained]} {
-    puts $unconstrained
-    lappend failures "unconstrained paths"
+if {[llength $problems]} {
+    puts [join [lrange $problems 0 20] \n]
+    lappend failures "check_setup: [llength $problems] problems"
 }
 
 # Legal placement

@@ -7,11 +7,13 @@ flow_stage_begin floorplan
 flow_read_kit SS
 flow_read_netlist $build_dir/1_synth.v
 
-scan_swap scan_en
-
-flow_read_sdc $sdc_func
 source flow/rtt/floorplan.tcl
+scan_swap scan_en
+flow_read_sdc $sdc_func
 source flow/rtt/pdn.tcl
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
 
 # Floorplan figures
 lassign [flow_cell_summary] counts areas

@@ -20,15 +20,12 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 estimate_parasitics -placement
 flow_report 3_place
 flow_stage_end 3_place.odb
-
-# Congestion estimate, not saved
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.3
-global_route -allow_congestion -congestion_report_file $build_dir/reports/3_place_congestion.rpt -verbose

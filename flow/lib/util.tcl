@@ -29,7 +29,7 @@ proc flow_read_db {path} {
 }
 
 # A constraint that matches nothing is an error here, not a warning. The flow
-# leaves scan_en free in every mode (see the SDC).
+# leaves scan_en and test_mode free (see the SDC).
 proc flow_read_sdc {path} {
     set ::env(FLOW_SCAN_FREE) 1
     tee -variable captured -quiet "read_sdc $path"

@@ -1,9 +1,17 @@
 # Floorplan of rtt: outline, macros, rows and taps, pins
 
-# Outline: synthesis gives 10,745 um2 of cells and macros, which fill 56% of
-# a 19,190 um2 core, 98 x 196 um at two to one (1814 sites by 726 rows)
-set core_width 97.956
-set core_height 196.02
+# Outline: the synthesised cells and macros fill 56% of a core 1.8 times as
+# tall as wide, on whole sites and rows. At two to one the central strip was
+# 24 um and too full, so the outline went toward 1.8 to 1 before any channel
+# got narrower.
+set netlist_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set netlist_area [expr {$netlist_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set core_area [expr {$netlist_area / $utilization}]
+set core_width [expr {round(sqrt($core_area / $aspect) / 0.054) * 0.054}]
+set core_height [expr {ceil($core_area / $core_width / 0.27 - 1e-6) * 0.27}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
@@ -78,6 +86,9 @@ foreach inst $banks {
 
 set strip_left [expr {$west_inner_x + $bank_width + $macro_halo}]
 set strip_right [expr {$east_inner_x - $macro_halo}]
+if {$strip_right - $strip_left < $channel_rows} {
+    error "floorplan: the central strip is [expr {$strip_right - $strip_left}] um wide, widen the outline"
+}
 puts [format "floorplan: channels %.2f um of rows, central strip %.2f um" \
     [expr {$west_inner_x - $west_outer_x - $bank_width - 2 * $macro_halo}] [expr {$strip_right - $strip_left}]]
 
@@ -89,6 +100,9 @@ if {[llength $descriptors] != 2} {
 }
 set descriptor_height [expr {[[[lindex $descriptors 0] getMaster] getHeight] / double($dbu)}]
 set band_top [expr {$stack_bottom - $macro_halo}]
+if {$band_top - $core_bottom < 2 * $descriptor_height + 2 * $macro_halo} {
+    error "floorplan: no band below the stacks for the descriptors, make the outline taller"
+}
 set descriptor_y [snap [expr {($core_bottom + $band_top) / 2 - $descriptor_height}] $macro_pitch_y]
 foreach inst $descriptors {
     place_fixed $inst $west_outer_x $descriptor_y MY

@@ -24,12 +24,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 # Wider cut pitch: the default via arrays break the V8 rules of the kit
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro grid: the SRAM supply pins are M4 bars across the macro, so M5 straps
-# over each macro tie them to the M6 straps above
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $sram_cells \
+# Bank grid: the SRAM supply pins are M4 bars across the macro, so M5 straps
+# over each bank tie them to the M6 straps above
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram7_256x34 \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+# Descriptor grid: a 6 um macro is too short for straps of its own to meet an
+# M6 strap of each net, so the core's M5 straps run over it and only connect
+define_pdn_grid -name descriptors -voltage_domains CORE -macro -cells fakeram7_64x28 \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid descriptors -layers {M4 M5}
 
 pdngen

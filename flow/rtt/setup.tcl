@@ -18,6 +18,7 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # Floorplan
 set utilization 0.56
+set aspect 1.8
 set core_margin 1.08
 set macro_halo 1.08
 set channel_rows 14.58
@@ -36,6 +37,7 @@ set pin_layer_vertical M5
 set place_density 0.70
 set sdc_func constraints/rtt_func.sdc
 set sdc_shift constraints/rtt_shift.sdc
+set async_inputs {rst_n ring_rst_n}
 
 # Scan: 16 chains on clk, one on ring_clk
 set scan_chains_clk 16
