@@ -1,9 +1,10 @@
 // Counter table: fan-in, live count, lock, ready and level of every handler.
-// Up to two counted arrivals and one re-arm are applied in the cycle after
-// they are registered. Each entry decrements on its own and finds zero from a
-// registered count-is-one flag. The re-arm sum is formed once, on a shared
-// adder, and broadcast to the entry it names. A ring write of the fan-in
-// overrides everything else on that entry in the same cycle.
+// Up to two counted arrivals are applied in the cycle after they are
+// registered, and one re-arm in the second cycle after the port. Each entry
+// decrements on its own and finds zero from a registered count-is-one flag.
+// The re-arm sum is formed once, on a shared adder, and broadcast to the entry
+// it names. A ring write of the fan-in overrides everything else on that entry
+// in the same cycle.
 module rtt_counter_table
   import rtt_pkg::*;
 #(
@@ -61,9 +62,58 @@ module rtt_counter_table
     done_handler <= core_done_handler;
   end
 
-  // re-arm sum on the shared adder
-  logic [7:0] rearm_base;
-  logic [6:0] rearm_fan_in;
+  // The re-arm takes two cycles after the port. In the first, the shared adder
+  // forms count + fan-in, already less an arrival applied in that cycle. In
+  // the second, the re-arm is judged on the entry's lock and ready bits and
+  // applied, less one more for an arrival in that cycle. A legal re-arm finds
+  // lock = 1, so the count is at most 0 and the fan-in at least 1, and the
+  // result stays within -128 to 127 without saturation.
+  logic [7:0] sum_base;
+  logic [6:0] sum_fan_in;
+  logic       sum_same_cycle;
+  logic [7:0] sum;
+
+  always_comb begin
+    sum_base = '0;
+    sum_fan_in = '0;
+    for (int handler = 0; handler < HANDLERS; handler++) begin
+      sum_base |= count[handler] & {8{done_handler == TAG_BITS'(handler)}};
+      sum_fan_in |= fan_in[handler] & {7{done_handler == TAG_BITS'(handler)}};
+    end
+  end
+
+  // a decrement at -128 leaves the count where it is
+  assign sum_same_cycle = ((count_valid[0] & (count_handler[0] == done_handler)) | (count_valid[1] & (count_handler[1] == done_handler))) & (sum_base != 8'h80);
+  assign sum = sum_base + {1'b0, sum_fan_in} - {7'd0, sum_same_cycle};
+
+  // second cycle: the result with and without an arrival in the same cycle
+  logic                apply_valid;
+  logic [TAG_BITS-1:0] apply_handler;
+  logic [7:0]          apply_count;
+  logic [7:0]          apply_count_less;
+  logic                apply_fires;
+  logic                apply_fires_less;
+  logic                apply_is_one;
+  logic                apply_is_one_less;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      apply_valid <= 1'b0;
+    end else begin
+      apply_valid <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    apply_handler <= done_handler;
+    apply_count <= sum;
+    apply_count_less <= sum - 8'd1;
+    apply_fires <= sum[7] | (sum == 8'd0);
+    apply_fires_less <= sum[7] | (sum == 8'd0) | (sum == 8'd1);
+    apply_is_one <= (sum == 8'd1);
+    apply_is_one_less <= (sum == 8'd2);
+  end
+
   logic       rearm_lock;
   logic       rearm_ready;
   logic       rearm_same_cycle;
@@ -74,35 +124,29 @@ module rtt_counter_table
   logic       rearm_is_one;
 
   always_comb begin
-    rearm_base = '0;
-    rearm_fan_in = '0;
     rearm_lock = 1'b0;
     rearm_ready = 1'b0;
     for (int handler = 0; handler < HANDLERS; handler++) begin
-      rearm_base |= count[handler] & {8{done_handler == TAG_BITS'(handler)}};
-      rearm_fan_in |= fan_in[handler] & {7{done_handler == TAG_BITS'(handler)}};
-      rearm_lock |= lock[handler] & (done_handler == TAG_BITS'(handler));
-      rearm_ready |= ready[handler] & (done_handler == TAG_BITS'(handler));
+      rearm_lock |= lock[handler] & (apply_handler == TAG_BITS'(handler));
+      rearm_ready |= ready[handler] & (apply_handler == TAG_BITS'(handler));
     end
   end
 
-  // A legal re-arm finds lock = 1, so the count is at most 0 and the fan-in at
-  // least 1. The sum therefore stays within -128 to 127 and needs no saturation.
-  assign rearm_same_cycle = (count_valid[0] & (count_handler[0] == done_handler)) | (count_valid[1] & (count_handler[1] == done_handler));
+  assign rearm_same_cycle = (count_valid[0] & (count_handler[0] == apply_handler)) | (count_valid[1] & (count_handler[1] == apply_handler));
   assign rearm_legal = rearm_lock & !rearm_ready;
-  assign rearm_apply = done_valid & rearm_legal;
-  assign rearm_count = rearm_base + {1'b0, rearm_fan_in} - {7'd0, rearm_same_cycle};
-  assign rearm_fires = rearm_count[7] | (rearm_count == 8'd0);
-  assign rearm_is_one = (rearm_count == 8'd1);
+  assign rearm_apply = apply_valid & rearm_legal;
+  assign rearm_count = rearm_same_cycle ? apply_count_less : apply_count;
+  assign rearm_fires = rearm_same_cycle ? apply_fires_less : apply_fires;
+  assign rearm_is_one = rearm_same_cycle ? apply_is_one_less : apply_is_one;
 
   // entries
-  logic [HANDLERS-1:0] overflow;
+  logic [HANDLERS-1:0] enabled;
+  logic [HANDLERS-1:0] at_minimum;
 
   for (genvar handler = 0; handler < HANDLERS; handler++) begin : g_entry
     logic config_hit;
     logic rearm_hit;
     logic decrement;
-    logic at_minimum;
     logic step;
     logic       fan_in_clock;
     logic       level_clock;
@@ -110,11 +154,11 @@ module rtt_counter_table
     logic [1:0] level_value;
 
     assign config_hit = fan_in_write & (config_index == TAG_BITS'(handler));
-    assign rearm_hit = rearm_apply & (done_handler == TAG_BITS'(handler));
-    assign decrement = ((count_valid[0] & (count_handler[0] == TAG_BITS'(handler))) | (count_valid[1] & (count_handler[1] == TAG_BITS'(handler)))) & (fan_in[handler] != 7'd0);
-    assign at_minimum = (count[handler] == 8'h80);
-    assign step = decrement & !at_minimum;
-    assign overflow[handler] = decrement & at_minimum & !config_hit & !rearm_hit;
+    assign rearm_hit = rearm_apply & (apply_handler == TAG_BITS'(handler));
+    assign enabled[handler] = (fan_in[handler] != 7'd0);
+    assign at_minimum[handler] = (count[handler] == 8'h80);
+    assign decrement = ((count_valid[0] & (count_handler[0] == TAG_BITS'(handler))) | (count_valid[1] & (count_handler[1] == TAG_BITS'(handler)))) & enabled[handler];
+    assign step = decrement & !at_minimum[handler];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -178,6 +222,26 @@ module rtt_counter_table
     assign level[handler] = level_value;
   end
 
+  // Overflow is found per lane, off the re-arm path: a decrement at -128 that
+  // neither a fan-in write nor a re-arm of the same handler takes over.
+  logic [RAMP_LANES-1:0] overflow;
+
+  for (genvar lane = 0; lane < RAMP_LANES; lane++) begin : g_overflow
+    logic lane_enabled;
+    logic lane_at_minimum;
+
+    always_comb begin
+      lane_enabled = 1'b0;
+      lane_at_minimum = 1'b0;
+      for (int handler = 0; handler < HANDLERS; handler++) begin
+        lane_enabled |= enabled[handler] & (count_handler[lane] == TAG_BITS'(handler));
+        lane_at_minimum |= at_minimum[handler] & (count_handler[lane] == TAG_BITS'(handler));
+      end
+    end
+
+    assign overflow[lane] = count_valid[lane] & lane_enabled & lane_at_minimum & !(fan_in_write & (count_handler[lane] == config_index)) & !(rearm_apply & (count_handler[lane] == apply_handler));
+  end
+
   // error pulses
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -185,7 +249,7 @@ module rtt_counter_table
       rearm_error <= 1'b0;
     end else begin
       count_overflow_error <= |overflow;
-      rearm_error <= done_valid & !rearm_legal;
+      rearm_error <= apply_valid & !rearm_legal;
     end
   end
 

@@ -60,45 +60,50 @@ module rtt_dequeue
     request_handler <= core_deq_handler;
   end
 
-  // request queue, bypassed while empty
+  // Request queue as a shift register: the oldest request is always in slot 0,
+  // and a new one bypasses the queue while it is empty. Slots fill from 0 up.
+  logic [QUEUE_DEPTH-1:0]               held;
+  logic [QUEUE_DEPTH-1:0]               held_next;
   logic [QUEUE_DEPTH-1:0][TAG_BITS-1:0] entry;
-  logic [1:0]                           read_pointer;
-  logic [1:0]                           write_pointer;
-  logic [2:0]                           fill;
-  logic [2:0]                           fill_next;
-  logic                                 queue_empty;
   logic                                 oldest_valid;
   logic [TAG_BITS-1:0]                  oldest;
   logic                                 issue;
   logic                                 push;
   logic                                 pop;
 
-  assign queue_empty = (fill == 3'd0);
-  assign oldest_valid = !queue_empty | request_valid;
-  assign oldest = queue_empty ? request_handler : entry[read_pointer];
-  assign push = request_valid & !(queue_empty & issue);
-  assign pop = issue & !queue_empty;
-  assign fill_next = fill + {2'd0, push} - {2'd0, pop};
+  assign oldest_valid = held[0] | request_valid;
+  assign oldest = held[0] ? entry[0] : request_handler;
+  assign push = request_valid & (held[0] | !issue);
+  assign pop = issue & held[0];
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      fill <= 3'd0;
-      read_pointer <= 2'd0;
-      write_pointer <= 2'd0;
-      core_deq_ready <= 1'b0;
-    end else begin
-      fill <= fill_next;
-      read_pointer <= read_pointer + {1'b0, pop};
-      write_pointer <= write_pointer + {1'b0, push};
-      core_deq_ready <= (fill_next <= 3'(QUEUE_DEPTH - 2));
+  // neighbours of each slot, with an empty slot above the top and a full one below the bottom
+  logic [QUEUE_DEPTH-1:0]               held_above;
+  logic [QUEUE_DEPTH-1:0]               held_below;
+  logic [QUEUE_DEPTH-1:0][TAG_BITS-1:0] entry_above;
+
+  assign held_above = {1'b0, held[QUEUE_DEPTH-1:1]};
+  assign held_below = {held[QUEUE_DEPTH-2:0], 1'b1};
+  assign entry_above = {request_handler, entry[QUEUE_DEPTH-1:1]};
+
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
+    assign held_next[slot] = pop ? (held_above[slot] | (push & held[slot])) : (held[slot] | (push & held_below[slot]));
+
+    always_ff @(posedge clk) begin
+      if (pop) begin
+        entry[slot] <= held_above[slot] ? entry_above[slot] : request_handler;
+      end else if (!held[slot]) begin
+        entry[slot] <= request_handler;
+      end
     end
   end
 
-  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (push & (write_pointer == 2'(slot))) begin
-        entry[slot] <= request_handler;
-      end
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held <= '0;
+      core_deq_ready <= 1'b0;
+    end else begin
+      held <= held_next;
+      core_deq_ready <= !held_next[QUEUE_DEPTH - 2];
     end
   end
 

@@ -1,8 +1,10 @@
 // Ready select: two stages, highest level first, round-robin within a level.
-// The first stage picks a candidate from the ready bits, the second nominates
-// it if it is still ready and dispatch has room, which clears its ready bit in
-// the counter table that same cycle. The first stage leaves out the candidate
-// being nominated, because its ready bit is still set during that cycle.
+// The first stage registers the highest level that will still hold a ready
+// handler next cycle, counting out the handler that the second stage is
+// nominating now when it is the last one of its level. The second stage takes
+// the first ready handler of that level after the level's pointer and, if
+// dispatch has room, nominates it, which clears its ready bit in the same
+// cycle. It reads the live ready bits, so it can never nominate a handler twice.
 module rtt_ready_select
   import rtt_pkg::*;
 #(
@@ -20,88 +22,98 @@ module rtt_ready_select
   output logic [TAG_BITS-1:0]      nominate_handler
 );
 
-  // lowest set bit, with a log-depth prefix OR
-  function automatic logic [HANDLERS-1:0] lowest_set(input logic [HANDLERS-1:0] requests);
-    logic [HANDLERS-1:0] prefix;
-    prefix = requests;
+  // index of the lowest set bit, as a binary tree
+  function automatic logic [TAG_BITS-1:0] first_set(input logic [HANDLERS-1:0] requests);
+    logic [63:0]               found;
+    logic [63:0][TAG_BITS-1:0] index;
+    found = 64'(requests);
+    index = '0;
     for (int step = 0; step < TAG_BITS; step++) begin
-      prefix = prefix | (prefix << (1 << step));
+      for (int node = 0; node < (32 >> step); node++) begin
+        index[node] = found[2 * node] ? index[2 * node] : (index[2 * node + 1] | TAG_BITS'(1 << step));
+        found[node] = found[2 * node] | found[2 * node + 1];
+      end
     end
-    return requests & ~(prefix << 1);
+    return index[0];
   endfunction
 
-  logic [HANDLERS-1:0]      candidate_select;
-  logic [1:0]               candidate_level;
+  // more than one bit set, as a pairwise tree
+  function automatic logic several_set(input logic [HANDLERS-1:0] requests);
+    logic [63:0] any;
+    logic [63:0] two;
+    any = 64'(requests);
+    two = '0;
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int node = 0; node < width; node++) begin
+        two[node] = two[2 * node] | two[2 * node + 1] | (any[2 * node] & any[2 * node + 1]);
+        any[node] = any[2 * node] | any[2 * node + 1];
+      end
+    end
+    return two[0];
+  endfunction
+
+  logic [3:0]               top;
   logic [3:0][TAG_BITS-1:0] last;
 
-  // stage 1: candidate
-  logic [HANDLERS-1:0] request;
-  logic [3:0]          level_active;
-  logic [1:0]          top_level;
+  // stage 1: level
+  logic [3:0][HANDLERS-1:0] level_request;
+  logic [3:0]               level_active;
+  logic [3:0]               level_several;
+  logic [3:0]               level_left;
+
+  for (genvar index = 0; index < 4; index++) begin : g_level
+    for (genvar handler = 0; handler < HANDLERS; handler++) begin : g_handler
+      assign level_request[index][handler] = ready[handler] & (level[handler] == 2'(index));
+    end
+
+    assign level_active[index] = |level_request[index];
+    assign level_several[index] = several_set(level_request[index]);
+    assign level_left[index] = level_active[index] & !(nominate & top[index] & !level_several[index]);
+  end
+
+  // the second stage's candidates are exactly the ready handlers of the top level
+  assign nominate = room & |(level_active & top);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      top <= '0;
+    end else begin
+      top[3] <= level_left[3];
+      top[2] <= level_left[2] & !level_left[3];
+      top[1] <= level_left[1] & !level_left[2] & !level_left[3];
+      top[0] <= level_left[0] & !level_left[1] & !level_left[2] & !level_left[3];
+    end
+  end
+
+  // stage 2: round-robin pick within the level
   logic [HANDLERS-1:0] chosen;
   logic [HANDLERS-1:0] after_last;
   logic [HANDLERS-1:0] upper;
-  logic [HANDLERS-1:0] pick;
-
-  assign request = ready & ~(candidate_select & {HANDLERS{room}});
 
   always_comb begin
-    level_active = '0;
-    for (int handler = 0; handler < HANDLERS; handler++) begin
-      level_active[level[handler]] |= request[handler];
+    chosen = '0;
+    after_last = '0;
+    for (int index = 0; index < 4; index++) begin
+      chosen |= level_request[index] & {HANDLERS{top[index]}};
+      after_last |= ({{HANDLERS{1'b1}} << last[index]} << 1) & {HANDLERS{top[index]}};
     end
   end
-
-  always_comb begin
-    if (level_active[3]) begin
-      top_level = 2'd3;
-    end else if (level_active[2]) begin
-      top_level = 2'd2;
-    end else if (level_active[1]) begin
-      top_level = 2'd1;
-    end else begin
-      top_level = 2'd0;
-    end
-  end
-
-  for (genvar handler = 0; handler < HANDLERS; handler++) begin : g_chosen
-    assign chosen[handler] = request[handler] & (level[handler] == top_level);
-  end
-
-  assign after_last = {{HANDLERS{1'b1}} << last[top_level]} << 1;
 
   assign upper = chosen & after_last;
-  assign pick = (|upper) ? lowest_set(upper) : lowest_set(chosen);
+  assign nominate_handler = (|upper) ? first_set(upper) : first_set(chosen);
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      candidate_select <= '0;
-    end else begin
-      candidate_select <= pick;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    candidate_level <= top_level;
-  end
-
-  // stage 2: nomination
-  assign nominate = room & |(candidate_select & ready);
-  assign nominate_select = candidate_select & {HANDLERS{nominate}};
-
-  always_comb begin
-    nominate_handler = '0;
-    for (int handler = 0; handler < HANDLERS; handler++) begin
-      nominate_handler |= TAG_BITS'(handler) & {TAG_BITS{candidate_select[handler]}};
-    end
+  for (genvar handler = 0; handler < HANDLERS; handler++) begin : g_select
+    assign nominate_select[handler] = nominate & (nominate_handler == TAG_BITS'(handler));
   end
 
   // round-robin pointers, one per level
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      last <= '1;
-    end else if (nominate) begin
-      last[candidate_level] <= nominate_handler;
+  for (genvar index = 0; index < 4; index++) begin : g_pointer
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        last[index] <= '1;
+      end else if (nominate & top[index]) begin
+        last[index] <= nominate_handler;
+      end
     end
   end
 

@@ -32,7 +32,7 @@ module rtt_table_port
   input  logic [27:0]         base_read
 );
 
-  // command register
+  // command register, with the descriptor decode ahead of it for the select's sake
   logic       command_valid;
   logic       command_write;
   logic [3:0] command_table;
@@ -40,8 +40,10 @@ module rtt_table_port
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       command_valid <= 1'b0;
+      descriptor_access <= 1'b0;
     end else begin
       command_valid <= cfg_valid;
+      descriptor_access <= cfg_valid & ((cfg_table == TABLE_CODE) | (cfg_table == TABLE_BASE));
     end
   end
 
@@ -58,7 +60,6 @@ module rtt_table_port
 
   assign fan_in_write = command_valid & command_write & (command_table == TABLE_FAN_IN);
   assign level_write = command_valid & command_write & (command_table == TABLE_PRIORITY);
-  assign descriptor_access = command_valid & ((command_table == TABLE_CODE) | (command_table == TABLE_BASE));
   assign descriptor_write = descriptor_access & command_write;
   assign descriptor_base = (command_table == TABLE_BASE);
 
@@ -92,15 +93,34 @@ module rtt_table_port
     descriptor_from_base <= {descriptor_from_base[0], descriptor_base};
   end
 
+  // The table read is registered once before the answer, to keep the 64-way
+  // read multiplexers of the units off the ring's read data path.
+  logic        register_answer;
+  logic        register_reading;
+  logic [27:0] register_value;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      register_answer <= 1'b0;
+    end else begin
+      register_answer <= command_valid & register_table;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    register_reading <= !command_write;
+    register_value <= register_read;
+  end
+
   // answer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cfg_done <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      cfg_done <= (command_valid & register_table) | descriptor_pending[1];
-      if (command_valid & register_table & !command_write) begin
-        cfg_rdata <= register_read;
+      cfg_done <= register_answer | descriptor_pending[1];
+      if (register_answer & register_reading) begin
+        cfg_rdata <= register_value;
       end else if (descriptor_pending[1] & descriptor_read[1]) begin
         cfg_rdata <= descriptor_from_base[1] ? base_read : code_read;
       end else begin
