@@ -17,7 +17,7 @@ export FLOW_HOME FLOW_THREADS BLOCK_SETUP RTL_FILES
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 FLOW_LIBRARY := flow/lib/util.tcl $(BLOCK_SETUP)
 
-.PHONY: all ci kit synth floorplan place congestion images ci-flow test-grade test-floorplan-check clean-flow FORCE
+.PHONY: all ci kit synth floorplan place cts congestion images ci-flow test-grade test-floorplan-check clean-flow FORCE
 all: place
 
 # CI: each part adds its own prerequisite to ci, here and in mk/*.mk
@@ -82,6 +82,17 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.hash
 	$(call run_logged,3_place,$(OPENROAD) flow/lib/place.tcl)
 
 place: $(BUILD)/3_place.odb
+
+# Clock trees and timing repair
+CTS_INPUTS := $(BUILD)/3_place.odb flow/lib/cts.tcl $(FLOW_LIBRARY) flow/$(DESIGN)/clock.tcl \
+	constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
+$(STAMPS)/cts.hash: FORCE | $(BUILD)/3_place.odb
+	$(call stamp,$(CTS_INPUTS))
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.hash
+	$(call run_logged,4_cts,$(OPENROAD) flow/lib/cts.tcl)
+
+cts: $(BUILD)/4_cts.odb
 
 # Congestion at placement, from a global route that is not kept
 $(REPORTS)/3_place_congestion.log: $(BUILD)/3_place.odb flow/lib/congestion.tcl

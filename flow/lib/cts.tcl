@@ -1,0 +1,30 @@
+# Clock stage: trees, port budgets from the built tree, timing repair
+source $::env(BLOCK_SETUP)
+source flow/lib/util.tcl
+flow_stage_begin cts
+
+flow_read_kit $corners
+flow_read_db $build_dir/3_place.odb
+flow_read_sdc $sdc_func
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+source flow/rtt/clock.tcl
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+flow_read_sdc $sdc_func
+repair_clock_nets
+estimate_parasitics -placement
+repair_timing -setup -hold -setup_margin 10 -hold_margin 15 -max_utilization 75
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+flow_report 4_cts
+report_clock_skew
+report_clock_latency
+flow_stage_end 4_cts.odb
