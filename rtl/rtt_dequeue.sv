@@ -221,11 +221,18 @@ module rtt_dequeue
   end
 
   // ring read of table 7
+  logic [POINTER_BITS-1:0] tail_read;
+  logic [POINTER_BITS-1:0] head_read;
+
   always_comb begin
-    queue_entries = '0;
+    tail_read = '0;
+    head_read = '0;
     for (int handler = 0; handler < HANDLERS; handler++) begin
-      queue_entries |= 8'(tail[handler] - head[handler]) & {8{config_index == TAG_BITS'(handler)}};
+      tail_read |= tail[handler] & {POINTER_BITS{config_index == TAG_BITS'(handler)}};
+      head_read |= head[handler] & {POINTER_BITS{config_index == TAG_BITS'(handler)}};
     end
   end
+
+  assign queue_entries = 8'(tail_read - head_read);
 
 endmodule
