@@ -2,16 +2,18 @@
 
 -- Each rule firing is one clk cycle. Counted arrivals enter the arrival
 -- register and update the count in the next cycle, at most one per handler.
--- Select stage 1 registers a candidate from the ready bits, highest level
--- first and round robin within a level. Stage 2 nominates the candidate if
--- it is still ready and dispatch has room, and clears its ready bit in that
--- cycle, while stage 1 leaves that candidate out. The nominated handler then
--- passes the descriptor read, the read data and the capture register, none
--- of which stalls, into the task register and its skid FIFO. Room means a
--- free credit, one per task register and FIFO slot, and no ring access to the
--- descriptors in that cycle. The core takes a task when core_task_ready is 1,
--- chosen freely in every cycle, and re-arms a handler whose task it holds
--- through a register that is applied in the next cycle.
+-- Select stage 1 registers the highest level that will still hold a ready
+-- handler in the next cycle. Stage 2 takes the first ready handler of that
+-- level after the level's pointer, from the live ready bits, and nominates
+-- it if dispatch has room, which clears its ready bit in that cycle. The
+-- nominated handler passes the descriptor read, the read data and the
+-- capture register, none of which stalls, into the task register and its
+-- skid FIFO. Room means a free credit, one per task register and FIFO slot,
+-- and no ring access to the descriptors in that cycle. The core takes a task
+-- when core_task_ready is 1, chosen freely in every cycle, and re-arms a
+-- handler whose task it holds. The re-arm is registered at the port, forms
+-- count + fan-in on the shared adder in the next cycle and is judged and
+-- applied in the cycle after, each step less an arrival applied with it.
 --
 -- Sizes are scaled down: fan-in 1 to FAN_MAX (0 disables), and a count that
 -- saturates at COUNT_MIN where the block saturates at -128. The ghost truth
@@ -30,8 +32,7 @@ const
 
   -- FAULT selects a deliberately broken variant (make model-faults)
   --   1 re-arm readies only at exactly zero (DR-2)
-  --   2 stage 1 does not leave out the candidate being nominated and
-  --     stage 2 does not check that it is still ready (DR-4)
+  --   2 ready bit cleared one cycle after the nomination (DR-4)
   --   3 task register advances on a registered core_task_ready (DR-1)
   --   4 re-arm ignores a counted arrival in the same cycle
   --   5 credit returned when the task enters the task register
@@ -65,11 +66,21 @@ type
     at_core: boolean;
   end;
 
+  sum_t: COUNT_MIN - 1..2 * FAN_MAX;
+
+  apply_t: record
+    valid: boolean;
+    handler: handler_t;
+    sum: sum_t;
+  end;
+
 var
   table: array [handler_t] of entry_t;
   arrival: array [handler_t] of boolean;
   rearm: task_t;
-  candidate: task_t;
+  apply: apply_t;
+  top: 0..LEVELS;
+  late: task_t;
   last: array [level_t] of handler_t;
   stage: array [stage_t] of task_t;
   queue: array [slot_t] of task_t;
@@ -84,8 +95,8 @@ begin
   undefine t.handler;
 end;
 
-function places(h: handler_t): 0..STAGES + CREDITS + 2;
-var n: 0..STAGES + CREDITS + 2;
+function places(h: handler_t): 0..STAGES + CREDITS + 3;
+var n: 0..STAGES + CREDITS + 3;
 begin
   n := 0;
   for s: stage_t do
@@ -96,6 +107,7 @@ begin
   endfor;
   if table[h].at_core then n := n + 1; endif;
   if rearm.valid & rearm.handler = h then n := n + 1; endif;
+  if apply.valid & apply.handler = h then n := n + 1; endif;
   return n;
 end;
 
@@ -132,7 +144,11 @@ begin
     arrival[h] := false;
   endfor;
   clear_task(rearm);
-  clear_task(candidate);
+  apply.valid := false;
+  undefine apply.handler;
+  undefine apply.sum;
+  top := LEVELS;
+  clear_task(late);
   for l: level_t do last[l] := HANDLERS - 1; endfor;
   for s: stage_t do clear_task(stage[s]); endfor;
   for q: slot_t do clear_task(queue[q]); endfor;
@@ -154,32 +170,30 @@ rule "clk cycle"
 ==>
 var
   next: array [handler_t] of entry_t;
+  applied: array [handler_t] of boolean;
   room: boolean;
   nominate: boolean;
-  masked: boolean;
-  top: level_t;
-  any: boolean;
   pick: task_t;
-  sent: task_t;
+  next_top: 0..LEVELS;
+  several: 0..HANDLERS;
   take: boolean;
   pop: boolean;
   head: task_t;
-  sum: COUNT_MIN - 1..2 * FAN_MAX;
-  applied: boolean;
-  f: fan_t;
+  sum: sum_t;
   h: handler_t;
 begin
   next := table;
-
-  -- counter table: arrivals and re-arm from their registers
   for i: handler_t do
-    f := table[i].fan_in;
-    applied := arrival[i] & f > 0;
-    if rearm.valid & rearm.handler = i then
+    applied[i] := arrival[i] & table[i].fan_in > 0;
+  endfor;
+
+  -- counter table: a judged re-arm, or an arrival
+  for i: handler_t do
+    if apply.valid & apply.handler = i then
       assert table[i].lock & !table[i].ready
         "re-arm of a handler the core holds finds it unlocked or ready";
-      sum := table[i].count + f;
-      if applied & FAULT != 4 then
+      sum := apply.sum;
+      if applied[i] & FAULT != 4 then
         sum := sum - 1;
       endif;
       assert sum >= COUNT_MIN "re-arm result below the count range";
@@ -189,7 +203,7 @@ begin
       else
         next[i].lock := false;
       endif;
-    elsif applied then
+    elsif applied[i] then
       if table[i].count = COUNT_MIN then
         next[i].overflowed := true;
       else
@@ -202,39 +216,65 @@ begin
     endif;
   endfor;
 
-  -- select stage 2: nominate the candidate and clear its ready bit
-  room := (credit > 0 | transfer) & !access;
-  nominate := room & candidate.valid &
-              (FAULT = 2 | table[candidate.handler].ready);
-  sent := candidate;
-  if nominate then
-    h := candidate.handler;
-    assert table[h].truth <= 0 "task nominated for an incomplete round";
-    next[h].ready := false;
-    last[table[h].level] := h;
+  -- re-arm first cycle: count + fan-in on the shared adder, less an arrival
+  -- applied now unless the count is held at its minimum
+  if rearm.valid then
+    h := rearm.handler;
+    apply.valid := true;
+    apply.handler := h;
+    apply.sum := table[h].count + table[h].fan_in;
+    if applied[h] & table[h].count != COUNT_MIN & FAULT != 4 then
+      apply.sum := apply.sum - 1;
+    endif;
+  else
+    apply.valid := false;
+    undefine apply.handler;
+    undefine apply.sum;
   endif;
 
-  -- select stage 1: the next candidate
+  -- select stage 2: first ready handler of the registered level after its
+  -- pointer, from the live ready bits
+  room := (credit > 0 | transfer) & !access;
   clear_task(pick);
-  any := false;
-  top := 0;
-  for i: handler_t do
-    masked := FAULT != 2 & room & candidate.valid & candidate.handler = i;
-    if table[i].ready & !masked then
-      if !any | table[i].level > top then top := table[i].level; endif;
-      any := true;
+  if top < LEVELS then
+    for k: handler_t do
+      h := (last[top] + 1 + k) % HANDLERS;
+      if !pick.valid & table[h].ready & table[h].level = top &
+         (FAULT != 6 | h > last[top]) then
+        pick.valid := true;
+        pick.handler := h;
+      endif;
+    endfor;
+  endif;
+  nominate := room & pick.valid;
+  if late.valid then
+    next[late.handler].ready := false;
+  endif;
+  clear_task(late);
+  if nominate then
+    h := pick.handler;
+    assert table[h].truth <= 0 "task nominated for an incomplete round";
+    if FAULT = 2 then
+      late := pick;
+    else
+      next[h].ready := false;
+    endif;
+    last[top] := h;
+  endif;
+
+  -- select stage 1: the highest level still holding a ready handler next
+  -- cycle, counting out the handler nominated now if it is its level's last
+  next_top := LEVELS;
+  for l: level_t do
+    several := 0;
+    for i: handler_t do
+      if table[i].ready & table[i].level = l then several := several + 1; endif;
+    endfor;
+    if several > 0 & !(nominate & top = l & several = 1) then
+      next_top := l;
     endif;
   endfor;
-  for k: handler_t do
-    h := (last[top] + 1 + k) % HANDLERS;
-    masked := FAULT != 2 & room & candidate.valid & candidate.handler = h;
-    if !pick.valid & table[h].ready & !masked & table[h].level = top &
-       (FAULT != 6 | h > last[top]) then
-      pick.valid := true;
-      pick.handler := h;
-    endif;
-  endfor;
-  candidate := pick;
+  top := next_top;
 
   -- task register and skid FIFO, with core_task_ready on the load enable
   head := queue[0];
@@ -278,7 +318,7 @@ begin
   endfor;
   clear_task(stage[1]);
   if nominate then
-    stage[1] := sent;
+    stage[1] := pick;
   endif;
 
   -- core and the environment
@@ -319,7 +359,8 @@ invariant "count equals fan-in times rounds armed less arrivals"
   forall h: handler_t do
     !table[h].overflowed ->
       table[h].truth = table[h].count - (arrival[h] ? 1 : 0) +
-        ((rearm.valid & rearm.handler = h) ? table[h].fan_in : 0)
+        ((rearm.valid & rearm.handler = h) ? table[h].fan_in : 0) +
+        ((apply.valid & apply.handler = h) ? table[h].fan_in : 0)
   end;
 
 invariant "dispatch credits cover every task in flight"
