@@ -11,7 +11,6 @@ set ring_budget 5000
 set test_budget 350
 set port_load 4
 
-set link_ports [get_ports {north_* south_* east_* west_*}]
 set link_inputs [get_ports -filter "direction == input" {north_* south_* east_* west_*}]
 set link_outputs [get_ports -filter "direction == output" {north_* south_* east_* west_*}]
 set core_inputs [get_ports -filter "direction == input" core_*]
@@ -56,7 +55,8 @@ set_input_delay {*}$on_clk -min 0 $link_inputs
 set_output_delay {*}$on_clk -max $link_budget($rtt_mode) $link_outputs
 set_output_delay {*}$on_clk -min 0 $link_outputs
 
-# Core interface; core_task_ready drives the task register's load enable unregistered
+# Core interface: core_task_ready reaches the task register's load enable
+# unregistered and gets the same budget
 set_input_delay {*}$on_clk -max $core_budget $core_inputs
 set_input_delay {*}$on_clk -min 0 $core_inputs
 set_output_delay {*}$on_clk -max $core_budget $core_outputs

@@ -15,14 +15,14 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-# Floorplan figures
+# Floorplan figures without taps
 lassign [flow_cell_summary] counts areas
 set core [[ord::get_db_block] getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / 1e6}]
 set used 0.0
 dict for {kind area} $areas { set used [expr {$used + $area}] }
 puts [format "floorplan: core %.2f x %.2f um, %s" [expr {[$core dx] / 1e3}] [expr {[$core dy] / 1e3}] $counts]
-puts [format "floorplan: cells and macros %.0f um2, utilization %.1f%%, core at %.0f%% would be %.0f um2" \
-    $used [expr {100 * $used / $core_area}] [expr {100 * $utilization}] [expr {$used / $utilization}]]
+puts [format "floorplan: synthesis %.0f um2 (%.1f%%), after scan swap %.0f um2 (%.1f%%)" \
+    $netlist_area [expr {100 * $netlist_area / $core_area}] $used [expr {100 * $used / $core_area}]]
 
 flow_stage_end 2_floorplan.odb

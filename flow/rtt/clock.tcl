@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets
 
 # Early tap: one buffer for each bank stack and one for the descriptors, fed
 # from the net below the root buffer, so that the SRAM inputs meet their 50 ps
