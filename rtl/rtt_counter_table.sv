@@ -1,10 +1,9 @@
 // Counter table: fan-in, live count, lock, ready and level of every handler.
 // Up to two counted arrivals are applied in the cycle after they are
-// registered, and one re-arm in the second cycle after the port. Each entry
-// decrements on its own and finds zero from a registered count-is-one flag.
-// The re-arm sum is formed once, on a shared adder, and broadcast to the entry
-// it names. A ring write of the fan-in overrides everything else on that entry
-// in the same cycle.
+// registered, each entry decrementing on its own and finding zero from a
+// registered count-is-one flag. A re-arm is summed once, on a shared adder, and
+// applied to its entry two cycles after the port. A ring write of the fan-in
+// overrides everything else on that entry in the same cycle.
 module rtt_counter_table
   import rtt_pkg::*;
 #(

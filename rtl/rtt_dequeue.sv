@@ -1,9 +1,9 @@
 // Dequeue: request queue, head pointers, bank reads and in-order responses.
 // The oldest request reads its handler's bank in a cycle with no arrival store
-// for that bank, pops the head pointer and enters a fixed three-stage response
-// pipeline, so responses leave in request order. Empty queues answer through
-// the same pipeline without a read. A request held off for three cycles
-// reserves its bank, which keeps arrivals off it for one cycle.
+// for that bank and pops the head pointer, or answers empty without a read.
+// Either way it enters a fixed three-stage response pipeline, so responses
+// leave in request order. A request held off for three cycles reserves its
+// bank, which keeps arrival stores off it for one cycle.
 module rtt_dequeue
   import rtt_pkg::*;
 #(

@@ -1,10 +1,10 @@
 // Ready select: two stages, highest level first, round-robin within a level.
 // The first stage registers the highest level that will still hold a ready
-// handler next cycle, counting out the handler that the second stage is
-// nominating now when it is the last one of its level. The second stage takes
-// the first ready handler of that level after the level's pointer and, if
-// dispatch has room, nominates it, which clears its ready bit in the same
-// cycle. It reads the live ready bits, so it can never nominate a handler twice.
+// handler next cycle, counting out the handler being nominated now if it is the
+// last of its level. The second stage nominates the first ready handler of that
+// level after the level's pointer, when dispatch has room, and clears its ready
+// bit in the same cycle; it reads the live ready bits, so it never nominates a
+// handler twice.
 module rtt_ready_select
   import rtt_pkg::*;
 #(
