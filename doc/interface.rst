@@ -464,8 +464,10 @@ Re-arm
 
 The core re-arms a handler with ``core_done_valid`` and
 ``core_done_handler``, at most one per cycle, when it has finished the task.
-The request is captured at the port and applied to the counter in the next
-cycle, by the rules of `Counter semantics`_. A re-arm of a handler at or
+The request is captured at the port, its sum is formed in the next cycle,
+and it is applied to the counter in the cycle after that, by the rules of
+`Counter semantics`_. An arrival for the same handler in that last cycle is
+the same-cycle arrival of those rules. A re-arm of a handler at or
 above ``HANDLERS`` sets ``rearm`` and has no effect.
 
 Register ring
