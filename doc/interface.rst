@@ -383,7 +383,12 @@ number of complete rounds that have arrived.
 For example, a handler with fan-in 1 that is fed one wavelet per cycle goes
 ready on the first wavelet and locks. The next wavelets take the count to -1,
 -2 and so on. Each re-arm adds 1 and finds the result at or below zero, so
-the handler is ready again at once. 200 wavelets give exactly 200 tasks.
+the handler is ready again at once. 200 wavelets give exactly 200 tasks,
+provided the early arrivals never number more than 128. One handler fires at
+most once per trip round its re-arm loop (re-arm, select, descriptor read,
+task and the core's own response, about ten cycles), so a stream at one
+wavelet per cycle to a single handler must pause before it is 128 wavelets
+ahead, or ``count_overflow`` is set and the extra arrivals are not counted.
 
 A legal re-arm never takes the count below -128, because a locked handler has
 a count of at most 0 and a fan-in of at least 1. A re-arm and a counted
