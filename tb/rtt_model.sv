@@ -1,0 +1,443 @@
+// Reference model of rtt as seen at its ports
+package rtt_model_pkg;
+
+  localparam int HANDLERS = 64;
+  localparam int QUEUE_DEPTH = 64;
+  localparam int LINKS = 4;
+  localparam int INPUTS = 5;
+  localparam int INJECTION = 4;
+  localparam int RAMP = 4;
+  localparam int BUFFER_ENTRIES = 8;
+
+  localparam int TABLE_ROUTE = 0;
+  localparam int TABLE_FAN_IN = 1;
+  localparam int TABLE_PRIORITY = 2;
+  localparam int TABLE_CODE = 3;
+  localparam int TABLE_BASE = 4;
+  localparam int TABLE_STATE = 5;
+  localparam int TABLE_ERRORS = 6;
+  localparam int TABLE_QUEUE = 7;
+
+  localparam int ERROR_QUEUE_FULL = 0;
+  localparam int ERROR_COUNT_OVERFLOW = 1;
+  localparam int ERROR_REARM = 2;
+  localparam int ERROR_TAG_RANGE = 3;
+  localparam int ERROR_PARITY = 4;
+
+  localparam int OPERATION_WRITE = 1;
+  localparam int OPERATION_READ = 2;
+
+  // reporting
+  int errors_seen = 0;
+  string first_error = "";
+
+  function automatic void fail(string what);
+    errors_seen++;
+    if (first_error == "") first_error = what;
+    $display("ERROR at %0t: %s", $time, what);
+    if (errors_seen >= 12) begin
+      $display("BENCH FAIL %s (and %0d more errors)", first_error, errors_seen - 1);
+      $finish;
+    end
+  endfunction
+
+  // wavelets and bank words
+  function automatic logic [39:0] wavelet(logic [1:0] control, logic [5:0] tag, logic [31:0] payload);
+    return {control, tag, payload};
+  endfunction
+
+  function automatic logic [31:0] payload_of(int source, int serial);
+    logic [15:0] low;
+    logic [15:0] mix;
+    low = 16'(serial) ^ (16'(source) << 13);
+    mix = 16'(serial * 40503 + source * 9973) ^ 16'h5a3c;
+    return {low, mix};
+  endfunction
+
+  function automatic logic [33:0] bank_word(logic [31:0] payload);
+    return {^payload[31:16], ^payload[15:0], payload};
+  endfunction
+
+  function automatic string input_name(int port);
+    case (port)
+      0: return "north";
+      1: return "south";
+      2: return "east";
+      3: return "west";
+      default: return "injection";
+    endcase
+  endfunction
+
+  function automatic string output_name(int port);
+    return port == RAMP ? "ramp" : input_name(port);
+  endfunction
+
+  // Each queue is an object of its own, because queues in arrays inside a class lose entries in Verilator 5
+  class word_fifo;
+    logic [39:0] items[$];
+
+    function void push(logic [39:0] word);
+      items.push_back(word);
+    endfunction
+
+    function logic [39:0] pop();
+      return items.pop_front();
+    endfunction
+
+    function int size();
+      return items.size();
+    endfunction
+
+    function logic [39:0] at(int i);
+      return items[i];
+    endfunction
+
+    function void remove(int i);
+      items.delete(i);
+    endfunction
+
+    function void clear();
+      items.delete();
+    endfunction
+  endclass
+
+  class rtt_model;
+
+    // tables as loaded over the ring
+    logic [4:0]  route [64];
+    int          fan_in [HANDLERS];
+    logic [1:0]  priority_level [HANDLERS];
+    logic [27:0] code [64];
+    logic [27:0] base [64];
+    bit          code_known [64];
+    bit          base_known [64];
+
+    // handler counters, applied when the stimulus is sent
+    int count [HANDLERS];
+    bit lock [HANDLERS];
+    bit ready [HANDLERS];
+    int arrivals [HANDLERS];
+    int tasks [HANDLERS];
+    int rearms [HANDLERS];
+    int operands [HANDLERS];
+    int tasks_since_arm [HANDLERS];
+    int landed_at_arm [HANDLERS];
+    bit pure_stores [HANDLERS];
+
+    // queues
+    word_fifo stored [HANDLERS];
+    int landed_min [HANDLERS];
+    int popped [HANDLERS];
+    int stores_sent [HANDLERS];
+    bit ordered [HANDLERS];
+    bit overfull [HANDLERS];
+
+    // routing: copies still owed, per input and link output
+    word_fifo owed [INPUTS][LINKS];
+    longint delivered [LINKS];
+    longint lost [LINKS];
+
+    // error bits that must be set, and that may be set
+    logic [4:0] errors_must;
+    logic [4:0] errors_may;
+
+    // fabric reset bookkeeping, and a print of every wavelet with +trace
+    bit fabric_down;
+    bit trace;
+
+    function new();
+      for (int h = 0; h < HANDLERS; h++) stored[h] = new();
+      for (int p = 0; p < INPUTS; p++)
+        for (int o = 0; o < LINKS; o++)
+          owed[p][o] = new();
+      for (int i = 0; i < 64; i++) begin
+        code[i] = '0;
+        base[i] = '0;
+        code_known[i] = 0;
+        base_known[i] = 0;
+      end
+      for (int o = 0; o < LINKS; o++) begin
+        delivered[o] = 0;
+        lost[o] = 0;
+      end
+      trace = 0;
+      fabric_down = 1;
+      clear_fabric();
+    endfunction
+
+    // everything that rst_n clears; descriptors and bank contents stay
+    function void clear_fabric();
+      for (int i = 0; i < 64; i++) route[i] = '0;
+      for (int h = 0; h < HANDLERS; h++) begin
+        fan_in[h] = 0;
+        priority_level[h] = '0;
+        count[h] = 0;
+        lock[h] = 0;
+        ready[h] = 0;
+        arrivals[h] = 0;
+        tasks[h] = 0;
+        rearms[h] = 0;
+        operands[h] = 0;
+        tasks_since_arm[h] = 0;
+        landed_at_arm[h] = 0;
+        pure_stores[h] = 1;
+        stored[h].clear();
+        landed_min[h] = 0;
+        popped[h] = 0;
+        stores_sent[h] = 0;
+        ordered[h] = 0;
+        overfull[h] = 0;
+      end
+      for (int p = 0; p < INPUTS; p++)
+        for (int o = 0; o < LINKS; o++)
+          owed[p][o].clear();
+      errors_must = '0;
+      errors_may = '0;
+    endfunction
+
+    function void fabric_reset();
+      fabric_down = 1;
+      clear_fabric();
+    endfunction
+
+    // ring writes, applied when the stage answers done
+    function void ring_write(int table_select, int index, logic [27:0] data);
+      if (index > 63) return;
+      case (table_select)
+        TABLE_ROUTE: route[index] = data[4:0];
+        TABLE_FAN_IN: begin
+          fan_in[index] = int'(data[6:0]);
+          count[index] = int'(data[6:0]);
+          lock[index] = 0;
+          ready[index] = 0;
+          tasks_since_arm[index] = 0;
+          landed_at_arm[index] = landed_min[index];
+          pure_stores[index] = 1;
+        end
+        TABLE_PRIORITY: priority_level[index] = data[1:0];
+        TABLE_CODE: begin
+          code[index] = data;
+          code_known[index] = 1;
+        end
+        TABLE_BASE: begin
+          base[index] = data;
+          base_known[index] = 1;
+        end
+        TABLE_ERRORS: begin
+          errors_must &= ~data[4:0];
+          errors_may &= ~data[4:0];
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // value that a ring read must return while the block is quiet
+    function logic [27:0] table_value(int table_select, int index);
+      logic [7:0] count_bits;
+      if (index > 63) return '0;
+      case (table_select)
+        TABLE_ROUTE: return 28'(route[index]);
+        TABLE_FAN_IN: return 28'(fan_in[index]);
+        TABLE_PRIORITY: return 28'(priority_level[index]);
+        TABLE_CODE: return code[index];
+        TABLE_BASE: return base[index];
+        TABLE_STATE: begin
+          count_bits = 8'(count[index]);
+          return 28'({ready[index], lock[index], count_bits});
+        end
+        TABLE_ERRORS: return 28'(errors_must);
+        TABLE_QUEUE: return 28'(stored[index].size());
+        default: return '0;
+      endcase
+    endfunction
+
+    function void check_errors(logic [27:0] read_value, string where);
+      logic [4:0] bits;
+      bits = read_value[4:0];
+      if (read_value[27:5] != 0 || (bits & errors_must) != errors_must || (bits & ~(errors_must | errors_may)) != 0)
+        fail($sformatf("%s: error bits read %05b, expected %05b (may also set %05b)", where, bits, errors_must, errors_may));
+      errors_must = bits;
+      errors_may = '0;
+    endfunction
+
+    // a wavelet taken at an input port
+    function void wavelet_in(int port, logic [39:0] w);
+      logic [4:0] mask;
+      mask = route[w[37:32]];
+      if (trace) $display("%t in  %s %010h mask %05b", $time, input_name(port), w, mask);
+      for (int o = 0; o < LINKS; o++)
+        if (mask[o]) owed[port][o].push(w);
+      if (mask[RAMP]) arrival(w);
+    endfunction
+
+    function void arrival(logic [39:0] w);
+      int h;
+      h = int'(w[37:32]);
+      if (w[39:38] == 2'b00) return;
+      if (w[39:38] != 2'b11) pure_stores[h] = 0;
+      if (w[38]) begin
+        stores_sent[h]++;
+        if (stored[h].size() >= QUEUE_DEPTH) begin
+          if (ordered[h]) begin
+            errors_must[ERROR_QUEUE_FULL] = 1;
+            stores_sent[h]--;
+          end else begin
+            overfull[h] = 1;
+            errors_may[ERROR_QUEUE_FULL] = 1;
+            stored[h].push(40'(w[31:0]));
+          end
+        end else begin
+          stored[h].push(40'(w[31:0]));
+        end
+      end
+      if (w[39]) begin
+        arrivals[h]++;
+        if (fan_in[h] == 0) return;
+        if (count[h] == -128) begin
+          errors_must[ERROR_COUNT_OVERFLOW] = 1;
+        end else begin
+          count[h]--;
+          if (count[h] == 0 && !lock[h]) begin
+            ready[h] = 1;
+            lock[h] = 1;
+          end
+        end
+      end
+    endfunction
+
+    // a wavelet seen at a link output; lost means the neighbour was down
+    function void wavelet_out(int port, logic [39:0] w, bit was_lost);
+      if (trace) $display("%t out %s %010h%s", $time, output_name(port), w, was_lost ? " lost" : "");
+      for (int p = 0; p < INPUTS; p++) begin
+        if (owed[p][port].size() != 0 && owed[p][port].at(0) === w) begin
+          void'(owed[p][port].pop());
+          if (was_lost) lost[port]++;
+          else delivered[port]++;
+          return;
+        end
+      end
+      fail($sformatf("%s output: wavelet %010h owed by no input (wrong data, order, route or a repeat); owed:%s",
+                     output_name(port), w, owed_summary()));
+    endfunction
+
+    function int owed_total();
+      int total = 0;
+      for (int p = 0; p < INPUTS; p++)
+        for (int o = 0; o < LINKS; o++)
+          total += owed[p][o].size();
+      return total;
+    endfunction
+
+    function string owed_summary();
+      string text = "";
+      for (int p = 0; p < INPUTS; p++)
+        for (int o = 0; o < LINKS; o++)
+          if (owed[p][o].size() != 0)
+            text = {text, $sformatf(" %s->%s:%0d (head %010h)", input_name(p), output_name(o), owed[p][o].size(), owed[p][o].at(0))};
+      return text;
+    endfunction
+
+    // a task transferred to the core
+    function void task_taken(int h, logic [27:0] task_code, logic [27:0] task_base);
+      if (!ready[h]) begin
+        fail($sformatf("task for handler %0d that has no complete round (count %0d, lock %0d, tasks %0d, re-arms %0d)",
+                       h, count[h], lock[h], tasks[h], rearms[h]));
+        return;
+      end
+      ready[h] = 0;
+      tasks[h]++;
+      tasks_since_arm[h]++;
+      // the stores of every complete round are in the bank before the task is offered
+      if (pure_stores[h] && !overfull[h]) begin
+        int floor_now;
+        floor_now = landed_at_arm[h] + tasks_since_arm[h] * fan_in[h];
+        if (floor_now > stored[h].size() + popped[h]) floor_now = stored[h].size() + popped[h];
+        if (floor_now > landed_min[h]) landed_min[h] = floor_now;
+      end
+      if (!code_known[h] || !base_known[h])
+        fail($sformatf("task for handler %0d whose descriptor was never written", h));
+      else if (task_code !== code[h] || task_base !== base[h])
+        fail($sformatf("task for handler %0d carries code %07h base %07h, descriptor holds %07h %07h",
+                       h, task_code, task_base, code[h], base[h]));
+    endfunction
+
+    // a re-arm as the core sends it
+    function void rearm(int h);
+      rearms[h]++;
+      if (!lock[h] || ready[h]) begin
+        errors_must[ERROR_REARM] = 1;
+        return;
+      end
+      count[h] += fan_in[h];
+      if (count[h] < -128) begin
+        count[h] = -128;
+        errors_must[ERROR_COUNT_OVERFLOW] = 1;
+      end
+      if (count[h] <= 0) ready[h] = 1;
+      else lock[h] = 0;
+    endfunction
+
+    // every store sent has been written: called while the block is quiet
+    function void settle();
+      for (int h = 0; h < HANDLERS; h++) begin
+        if (!overfull[h]) landed_min[h] = stored[h].size() + popped[h];
+      end
+    endfunction
+
+    // a dequeue response, matched to its request
+    function void dequeue_response(int h, logic [33:0] data, bit empty, bit parity_error);
+      int guaranteed;
+      int found;
+      guaranteed = landed_min[h] - popped[h];
+      if (parity_error) fail($sformatf("dequeue of handler %0d: parity error on a word written with good parity", h));
+      if (empty) begin
+        if (data !== '0) fail($sformatf("dequeue of handler %0d: empty response with data %09h", h, data));
+        if (guaranteed > 0 && !overfull[h])
+          fail($sformatf("dequeue of handler %0d: empty, but %0d stores are certainly in the queue", h, guaranteed));
+        return;
+      end
+      if (stored[h].size() == 0) begin
+        fail($sformatf("dequeue of handler %0d: word %09h from a queue that holds nothing", h, data));
+        return;
+      end
+      if (data[33:32] !== bank_word(data[31:0]) >> 32)
+        fail($sformatf("dequeue of handler %0d: word %09h has wrong parity bits", h, data));
+      found = -1;
+      if (ordered[h]) begin
+        if (stored[h].at(0) === 40'(data[31:0])) found = 0;
+      end else begin
+        for (int i = 0; i < stored[h].size(); i++)
+          if (stored[h].at(i) === 40'(data[31:0])) begin
+            found = i;
+            break;
+          end
+      end
+      if (found < 0) begin
+        fail($sformatf("dequeue of handler %0d: word %09h is not %s of its queue (head %08h)", h, data,
+                       ordered[h] ? "the oldest entry" : "an entry", stored[h].at(0)));
+        void'(stored[h].pop());
+      end else begin
+        stored[h].remove(found);
+      end
+      popped[h]++;
+    endfunction
+
+    // tasks still owed by the block
+    function int ready_total();
+      int total = 0;
+      for (int h = 0; h < HANDLERS; h++) total += ready[h];
+      return total;
+    endfunction
+
+    function string ready_summary();
+      string text = "";
+      for (int h = 0; h < HANDLERS; h++)
+        if (ready[h]) text = {text, $sformatf(" %0d(count %0d)", h, count[h])};
+      return text;
+    endfunction
+
+  endclass
+
+  rtt_model model;
+
+endpackage

@@ -1,0 +1,1536 @@
+// Self-checking top-level testbench of rtt
+module rtt_tb;
+  import rtt_model_pkg::*;
+
+  localparam longint NEVER = 64'sd1 << 40;
+
+  localparam logic [4:0] TO_NORTH = 5'b00001;
+  localparam logic [4:0] TO_SOUTH = 5'b00010;
+  localparam logic [4:0] TO_EAST = 5'b00100;
+  localparam logic [4:0] TO_WEST = 5'b01000;
+  localparam logic [4:0] TO_RAMP = 5'b10000;
+
+  localparam logic [1:0] COUNT_STORE = 2'b11;
+  localparam logic [1:0] COUNT_ONLY = 2'b10;
+  localparam logic [1:0] STORE_ONLY = 2'b01;
+  localparam logic [1:0] DISCARD = 2'b00;
+
+  // clocks
+  real    period_ns = 1.0;
+  real    quarter = 0.25;
+  string  test_name = "workload";
+  logic   clk = 0;
+  logic   ring_clk = 0;
+  logic   rst_n = 0;
+
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    quarter = period_ns / 4.0;
+    $timeformat(-9, 1, " ns", 0);
+    model = new();
+    if ($test$plusargs("trace")) model.trace = 1;
+  end
+
+  initial begin
+    #(period_ns / 2.0);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ring_clk at 100 MHz with a phase unrelated to clk
+  initial begin
+    #1.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // ports
+  logic        north_rx_valid, south_rx_valid, east_rx_valid, west_rx_valid;
+  logic [39:0] north_rx_data, south_rx_data, east_rx_data, west_rx_data;
+  logic        north_rx_credit, south_rx_credit, east_rx_credit, west_rx_credit;
+  logic        north_tx_valid, south_tx_valid, east_tx_valid, west_tx_valid;
+  logic [39:0] north_tx_data, south_tx_data, east_tx_data, west_tx_data;
+  logic        north_tx_credit, south_tx_credit, east_tx_credit, west_tx_credit;
+  logic        north_link_up, south_link_up, east_link_up, west_link_up;
+  logic        north_peer_up, south_peer_up, east_peer_up, west_peer_up;
+  logic        core_inj_valid;
+  logic [39:0] core_inj_data;
+  logic        core_inj_credit;
+  logic        core_inj_up;
+  logic        core_task_valid;
+  logic [5:0]  core_task_handler;
+  logic [27:0] core_task_code;
+  logic [27:0] core_task_base;
+  logic        core_task_ready;
+  logic        core_deq_valid;
+  logic [5:0]  core_deq_handler;
+  logic        core_deq_ready;
+  logic        core_deq_resp_valid;
+  logic [33:0] core_deq_resp_data;
+  logic        core_deq_resp_empty;
+  logic        core_deq_resp_parity_error;
+  logic        core_done_valid;
+  logic [5:0]  core_done_handler;
+  logic        ring_rst_n;
+  logic        ring_in_valid;
+  logic [63:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [63:0] ring_out_data;
+  logic [15:0] scan_out;
+  logic        ring_scan_out;
+
+  rtt dut (
+    .clk                        (clk),
+    .rst_n                      (rst_n),
+    .north_rx_valid             (north_rx_valid),
+    .north_rx_data              (north_rx_data),
+    .north_rx_credit            (north_rx_credit),
+    .north_tx_valid             (north_tx_valid),
+    .north_tx_data              (north_tx_data),
+    .north_tx_credit            (north_tx_credit),
+    .north_link_up              (north_link_up),
+    .north_peer_up              (north_peer_up),
+    .south_rx_valid             (south_rx_valid),
+    .south_rx_data              (south_rx_data),
+    .south_rx_credit            (south_rx_credit),
+    .south_tx_valid             (south_tx_valid),
+    .south_tx_data              (south_tx_data),
+    .south_tx_credit            (south_tx_credit),
+    .south_link_up              (south_link_up),
+    .south_peer_up              (south_peer_up),
+    .east_rx_valid              (east_rx_valid),
+    .east_rx_data               (east_rx_data),
+    .east_rx_credit             (east_rx_credit),
+    .east_tx_valid              (east_tx_valid),
+    .east_tx_data               (east_tx_data),
+    .east_tx_credit             (east_tx_credit),
+    .east_link_up               (east_link_up),
+    .east_peer_up               (east_peer_up),
+    .west_rx_valid              (west_rx_valid),
+    .west_rx_data               (west_rx_data),
+    .west_rx_credit             (west_rx_credit),
+    .west_tx_valid              (west_tx_valid),
+    .west_tx_data               (west_tx_data),
+    .west_tx_credit             (west_tx_credit),
+    .west_link_up               (west_link_up),
+    .west_peer_up               (west_peer_up),
+    .core_inj_valid             (core_inj_valid),
+    .core_inj_data              (core_inj_data),
+    .core_inj_credit            (core_inj_credit),
+    .core_inj_up                (core_inj_up),
+    .core_task_valid            (core_task_valid),
+    .core_task_handler          (core_task_handler),
+    .core_task_code             (core_task_code),
+    .core_task_base             (core_task_base),
+    .core_task_ready            (core_task_ready),
+    .core_deq_valid             (core_deq_valid),
+    .core_deq_handler           (core_deq_handler),
+    .core_deq_ready             (core_deq_ready),
+    .core_deq_resp_valid        (core_deq_resp_valid),
+    .core_deq_resp_data         (core_deq_resp_data),
+    .core_deq_resp_empty        (core_deq_resp_empty),
+    .core_deq_resp_parity_error (core_deq_resp_parity_error),
+    .core_done_valid            (core_done_valid),
+    .core_done_handler          (core_done_handler),
+    .ring_clk                   (ring_clk),
+    .ring_rst_n                 (ring_rst_n),
+    .ring_in_valid              (ring_in_valid),
+    .ring_in_data               (ring_in_data),
+    .ring_out_valid             (ring_out_valid),
+    .ring_out_data              (ring_out_data),
+    .scan_en                    (1'b0),
+    .test_mode                  (1'b0),
+    .scan_in                    (16'h0000),
+    .ring_scan_in               (1'b0),
+    .scan_out                   (scan_out),
+    .ring_scan_out              (ring_scan_out)
+  );
+
+  // neighbours, core and ring host
+  rtt_link_peer #(.SIDE(0)) u_north (
+    .clk(clk), .rx_valid(north_rx_valid), .rx_data(north_rx_data), .rx_credit(north_rx_credit),
+    .tx_valid(north_tx_valid), .tx_data(north_tx_data), .tx_credit(north_tx_credit),
+    .link_up(north_link_up), .peer_up(north_peer_up)
+  );
+  rtt_link_peer #(.SIDE(1)) u_south (
+    .clk(clk), .rx_valid(south_rx_valid), .rx_data(south_rx_data), .rx_credit(south_rx_credit),
+    .tx_valid(south_tx_valid), .tx_data(south_tx_data), .tx_credit(south_tx_credit),
+    .link_up(south_link_up), .peer_up(south_peer_up)
+  );
+  rtt_link_peer #(.SIDE(2)) u_east (
+    .clk(clk), .rx_valid(east_rx_valid), .rx_data(east_rx_data), .rx_credit(east_rx_credit),
+    .tx_valid(east_tx_valid), .tx_data(east_tx_data), .tx_credit(east_tx_credit),
+    .link_up(east_link_up), .peer_up(east_peer_up)
+  );
+  rtt_link_peer #(.SIDE(3)) u_west (
+    .clk(clk), .rx_valid(west_rx_valid), .rx_data(west_rx_data), .rx_credit(west_rx_credit),
+    .tx_valid(west_tx_valid), .tx_data(west_tx_data), .tx_credit(west_tx_credit),
+    .link_up(west_link_up), .peer_up(west_peer_up)
+  );
+
+  rtt_core_model u_core (
+    .clk(clk),
+    .inj_valid(core_inj_valid), .inj_data(core_inj_data), .inj_credit(core_inj_credit), .inj_up(core_inj_up),
+    .task_valid(core_task_valid), .task_handler(core_task_handler), .task_code(core_task_code),
+    .task_base(core_task_base), .task_ready(core_task_ready),
+    .deq_valid(core_deq_valid), .deq_handler(core_deq_handler), .deq_ready(core_deq_ready),
+    .resp_valid(core_deq_resp_valid), .resp_data(core_deq_resp_data), .resp_empty(core_deq_resp_empty),
+    .resp_parity_error(core_deq_resp_parity_error),
+    .done_valid(core_done_valid), .done_handler(core_done_handler)
+  );
+
+  rtt_ring_host u_ring (
+    .ring_clk(ring_clk), .ring_rst_n(ring_rst_n), .ring_in_valid(ring_in_valid), .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid), .ring_out_data(ring_out_data)
+  );
+
+  // fabric reset bookkeeping and the checks of every cycle
+  longint cycle = 0;
+  bit     checking = 0;
+  longint reset_cycle = 0;
+  longint release_cycle = NEVER;
+  longint link_up_rises = 0;
+
+  always @(negedge clk) begin
+    logic [4:0] ups;
+    cycle++;
+    ups = {core_inj_up, west_link_up, east_link_up, south_link_up, north_link_up};
+    if (checking) begin
+      if (ups != 5'b00000 && ups != 5'b11111)
+        fail($sformatf("link_up and core_inj_up disagree: %05b (inj, west, east, south, north)", ups));
+      if (cycle > reset_cycle && cycle <= release_cycle + 2) begin
+        if (ups != 0 || core_deq_ready || core_task_valid || core_deq_resp_valid || core_inj_credit ||
+            north_rx_credit || south_rx_credit || east_rx_credit || west_rx_credit ||
+            north_tx_valid || south_tx_valid || east_tx_valid || west_tx_valid)
+          fail($sformatf("an output is not at its reset value in cycle %0d of the fabric reset (released in %0d)",
+                         cycle, release_cycle));
+      end
+      if (cycle >= release_cycle + 3 && reset_cycle < release_cycle) begin
+        if (ups != 5'b11111)
+          fail($sformatf("link_up is 0 in cycle %0d, %0d cycles after rst_n rose", cycle, cycle - release_cycle));
+        if (cycle == release_cycle + 3 && !core_deq_ready)
+          fail("core_deq_ready is 0 in the second cycle after the fabric reset");
+      end
+      if (core_task_valid && !core_inj_up) fail("core_task_valid while the tile is in reset");
+    end
+    if (ups == 5'b11111 && link_up_rises < release_cycle) link_up_rises = cycle;
+  end
+
+  // watchdog, at about four times the longest test
+  initial begin
+    #(period_ns);
+    #(250_000 * period_ns);
+    fail($sformatf("watchdog: test %s still running after 250000 cycles", test_name));
+    $display("BENCH FAIL %s", first_error);
+    $finish;
+  end
+
+  // test thread helpers; everything below acts a quarter period after a falling edge
+  task automatic step(int count = 1);
+    repeat (count) begin
+      @(negedge clk);
+      #(quarter);
+    end
+  endtask
+
+  task automatic to_cycle(longint target);
+    while (cycle < target) step();
+  endtask
+
+  function automatic void set_checking(bit on);
+    checking = on;
+    u_north.checking = on;
+    u_south.checking = on;
+    u_east.checking = on;
+    u_west.checking = on;
+    u_core.checking = on;
+  endfunction
+
+  int sequence_of [INPUTS] = '{default: 0};
+
+  function automatic logic [39:0] make(int port, logic [1:0] control, int tag);
+    logic [39:0] w;
+    w = wavelet(control, 6'(tag), payload_of(port, sequence_of[port]));
+    sequence_of[port]++;
+    return w;
+  endfunction
+
+  function automatic void send(int port, logic [39:0] w);
+    case (port)
+      0: u_north.send_queue.push_back(w);
+      1: u_south.send_queue.push_back(w);
+      2: u_east.send_queue.push_back(w);
+      3: u_west.send_queue.push_back(w);
+      default: u_core.inj_queue.push_back(w);
+    endcase
+  endfunction
+
+  function automatic longint sent_by(int port);
+    case (port)
+      0: return u_north.sent;
+      1: return u_south.sent;
+      2: return u_east.sent;
+      3: return u_west.sent;
+      default: return u_core.injected;
+    endcase
+  endfunction
+
+  function automatic longint received_by(int port);
+    case (port)
+      0: return u_north.received;
+      1: return u_south.received;
+      2: return u_east.received;
+      default: return u_west.received;
+    endcase
+  endfunction
+
+  function automatic int queued();
+    return u_north.send_queue.size() + u_south.send_queue.size() + u_east.send_queue.size() +
+           u_west.send_queue.size() + u_core.inj_queue.size();
+  endfunction
+
+  function automatic void set_send_percent(int percent);
+    u_north.send_percent = percent;
+    u_south.send_percent = percent;
+    u_east.send_percent = percent;
+    u_west.send_percent = percent;
+    u_core.inj_percent = percent;
+  endfunction
+
+  function automatic void set_drain_percent(int percent);
+    u_north.drain_percent = percent;
+    u_south.drain_percent = percent;
+    u_east.drain_percent = percent;
+    u_west.drain_percent = percent;
+  endfunction
+
+  function automatic void set_garbage(bit on);
+    u_north.garbage = on;
+    u_south.garbage = on;
+    u_east.garbage = on;
+    u_west.garbage = on;
+    u_core.garbage = on;
+  endfunction
+
+  // fabric reset, asserted and released a quarter period after a falling edge
+  task automatic fabric_reset_assert();
+    step();
+    rst_n = 0;
+    $display("%t: rst_n asserted in cycle %0d", $time, cycle);
+    reset_cycle = cycle;
+    release_cycle = NEVER;
+    model.fabric_reset();
+    u_core.reset_state();
+    u_ring.fabric_down_at = u_ring.cycle + 1;
+    u_ring.fabric_up_at = NEVER;
+    u_ring.fabric_ready_at = NEVER;
+  endtask
+
+  task automatic fabric_reset_release();
+    step();
+    rst_n = 1;
+    $display("%t: rst_n released in cycle %0d", $time, cycle);
+    release_cycle = cycle;
+    u_ring.fabric_up_at = u_ring.cycle;
+    u_ring.fabric_ready_at = u_ring.cycle + 10;
+    step();
+    model.fabric_down = 0;
+  endtask
+
+  // after the fabric reset every receiver whose peer is up grants its 8 entries, starting a cycle after link_up
+  task automatic check_initial_credits();
+    longint first;
+    step(14);
+    first = release_cycle + 4;
+    check_credit_run("north", u_north.credit_cycles, first, u_north.up && u_north.up_cycle < release_cycle);
+    check_credit_run("south", u_south.credit_cycles, first, u_south.up && u_south.up_cycle < release_cycle);
+    check_credit_run("east", u_east.credit_cycles, first, u_east.up && u_east.up_cycle < release_cycle);
+    check_credit_run("west", u_west.credit_cycles, first, u_west.up && u_west.up_cycle < release_cycle);
+    check_credit_run("injection", u_core.inj_credit_cycles, first, 1);
+  endtask
+
+  function automatic void check_credit_run(string name, ref longint credit_cycles[$], input longint first, input bit peer_was_up);
+    int seen = 0;
+    foreach (credit_cycles[i]) begin
+      if (credit_cycles[i] <= release_cycle) continue;
+      if (!peer_was_up) continue;
+      if (seen < BUFFER_ENTRIES && credit_cycles[i] != first + seen)
+        fail($sformatf("%s credit %0d after the fabric reset came in cycle %0d, expected %0d", name, seen,
+                       credit_cycles[i] - release_cycle, first + seen - release_cycle));
+      seen++;
+    end
+    if (peer_was_up && seen < BUFFER_ENTRIES)
+      fail($sformatf("%s receiver granted %0d credits after the fabric reset, expected %0d", name, seen, BUFFER_ENTRIES));
+  endfunction
+
+  // start of every test: both domains reset from time 0
+  task automatic start();
+    longint ring_mark;
+    rst_n = 0;
+    reset_cycle = 0;
+    release_cycle = NEVER;
+    step(3);
+    set_checking(1);
+    u_ring.assert_reset(ring_mark);
+    repeat (2) @(negedge ring_clk);
+    u_ring.checking = 1;
+    u_ring.release_reset(ring_mark);
+    step(4);
+    fabric_reset_release();
+    check_initial_credits();
+  endtask
+
+  // ring access helpers
+  task automatic ring_write(int table_select, int index, logic [27:0] data);
+    logic [27:0] ignored;
+    u_ring.access(OPERATION_WRITE, table_select, index, data, ignored);
+    model.ring_write(table_select, index, data);
+  endtask
+
+  // start a ring write and return once the stage has taken it
+  task automatic ring_write_taken(int table_select, int index, logic [27:0] data);
+    u_ring.request_done = 0;
+    fork
+      ring_write(table_select, index, data);
+    join_none
+    wait (u_ring.request_done);
+  endtask
+
+  task automatic ring_read(int table_select, int index, output logic [27:0] data);
+    u_ring.access(OPERATION_READ, table_select, index, '0, data);
+  endtask
+
+  task automatic expect_table(int table_select, int index, string where);
+    logic [27:0] data;
+    logic [27:0] expected;
+    ring_read(table_select, index, data);
+    expected = model.table_value(table_select, index);
+    if (data !== expected)
+      fail($sformatf("%s: table %0d entry %0d reads %07h, expected %07h", where, table_select, index, data, expected));
+  endtask
+
+  task automatic expect_value(int table_select, int index, logic [27:0] expected, string where);
+    logic [27:0] data;
+    ring_read(table_select, index, data);
+    if (data !== expected)
+      fail($sformatf("%s: table %0d entry %0d reads %07h, expected %07h", where, table_select, index, data, expected));
+  endtask
+
+  task automatic expect_errors(string where);
+    logic [27:0] data;
+    ring_read(TABLE_ERRORS, 0, data);
+    model.check_errors(data, where);
+  endtask
+
+  task automatic clear_errors();
+    ring_write(TABLE_ERRORS, 0, 28'h1f);
+  endtask
+
+  task automatic program_handler(int h, int fan_in, int level, int operands = 0);
+    if (!model.code_known[h]) ring_write(TABLE_CODE, h, 28'($urandom()));
+    if (!model.base_known[h]) ring_write(TABLE_BASE, h, 28'($urandom()));
+    if (model.priority_level[h] != 2'(level)) ring_write(TABLE_PRIORITY, h, 28'(level));
+    ring_write(TABLE_FAN_IN, h, 28'(fan_in));
+    model.operands[h] = operands;
+  endtask
+
+  task automatic route(int tag, logic [4:0] mask);
+    ring_write(TABLE_ROUTE, tag, 28'(mask));
+  endtask
+
+  // wait until every wavelet, task, re-arm and dequeue has gone through
+  task automatic wait_quiet(string where, int limit = 20000);
+    int calm = 0;
+    for (int i = 0; i < limit; i++) begin
+      step();
+      if (queued() == 0 && model.owed_total() == 0 && model.ready_total() == 0 && u_core.idle() && !core_task_valid)
+        calm++;
+      else
+        calm = 0;
+      if (calm >= 40) begin
+        model.settle();
+        return;
+      end
+    end
+    fail($sformatf("%s: block did not drain; queued %0d, owed%s, ready handlers%s, core idle %0d",
+                   where, queued(), model.owed_summary(), model.ready_summary(), u_core.idle()));
+  endtask
+
+  // credits held by every sender once the block is quiet
+  function automatic void expect_full_credits(string where);
+    if (u_north.up && u_north.balance != BUFFER_ENTRIES)
+      fail($sformatf("%s: north holds %0d credits, expected %0d", where, u_north.balance, BUFFER_ENTRIES));
+    if (u_south.up && u_south.balance != BUFFER_ENTRIES)
+      fail($sformatf("%s: south holds %0d credits, expected %0d", where, u_south.balance, BUFFER_ENTRIES));
+    if (u_east.up && u_east.balance != BUFFER_ENTRIES)
+      fail($sformatf("%s: east holds %0d credits, expected %0d", where, u_east.balance, BUFFER_ENTRIES));
+    if (u_west.up && u_west.balance != BUFFER_ENTRIES)
+      fail($sformatf("%s: west holds %0d credits, expected %0d", where, u_west.balance, BUFFER_ENTRIES));
+    if (u_core.inj_balance != BUFFER_ENTRIES)
+      fail($sformatf("%s: the core holds %0d injection credits, expected %0d", where, u_core.inj_balance,
+                     BUFFER_ENTRIES));
+  endfunction
+
+  task automatic expect_states(int first, int last, string where);
+    for (int h = first; h <= last; h++) expect_table(TABLE_STATE, h, where);
+  endtask
+
+  task automatic expect_queues(int first, int last, string where);
+    for (int h = first; h <= last; h++) expect_table(TABLE_QUEUE, h, where);
+  endtask
+
+  // common end of a phase: quiet, credits back, error bits as the model has them
+  task automatic settle_and_check(string where);
+    wait_quiet(where);
+    expect_full_credits(where);
+    expect_errors(where);
+  endtask
+
+  //----------------------------------------------------------------------------------------------
+  // workload: every input at one wavelet per cycle, two arrivals and one dispatch per cycle
+  //----------------------------------------------------------------------------------------------
+  task automatic test_workload();
+    int     warm;
+    int     window;
+    int     length;
+    longint inputs_start;
+    longint inputs_end;
+    longint ramp_start;
+    longint ramp_end;
+    longint tasks_start;
+    longint tasks_end;
+    longint window_start;
+    real    per_port;
+    real    arrivals;
+    real    dispatches;
+
+    warm = 400;
+    window = 1600;
+    length = warm + window + 200;
+
+    for (int t = 32; t < 40; t++) route(t, TO_SOUTH);
+    for (int t = 40; t < 48; t++) route(t, TO_NORTH);
+    for (int t = 48; t < 56; t++) route(t, TO_WEST);
+    for (int t = 0; t < 8; t++) begin
+      route(t, TO_EAST | TO_RAMP);
+      route(t + 16, TO_EAST | TO_RAMP);
+      route(t + 8, TO_RAMP);
+      route(t + 24, TO_RAMP);
+    end
+    // west stores into banks 0 to 7, with a 16-word burst on bank 3; the core feeds injected count-only rounds
+    for (int h = 0; h < 8; h++) begin
+      program_handler(h, h == 3 ? 16 : 2, 1, h == 3 ? 16 : 2);
+      program_handler(h + 16, 2, 1, 0);
+      program_handler(h + 8, 1, 0, 0);
+      program_handler(h + 24, 1, 0, 0);
+    end
+    u_core.rearm_delay = 1;
+
+    // bursts with gaps first, so that every credit counter has started and stopped before the measurement
+    set_send_percent(40);
+    for (int i = 0; i < 200; i++) begin
+      send(3, make(3, i % 2 == 0 ? COUNT_STORE : COUNT_ONLY, (i / 2) % 8 + 16 * (i % 2)));
+      send(4, make(4, COUNT_ONLY, 8 + (i / 2) % 8 + 16 * (i % 2)));
+    end
+    wait_quiet("workload, bursts");
+    set_send_percent(100);
+
+    for (int i = 0; i < length; i++) begin
+      send(0, make(0, 2'($urandom()), 32 + i % 8));
+      send(1, make(1, 2'($urandom()), 40 + i % 8));
+      send(2, make(2, 2'($urandom()), 48 + i % 8));
+      if (i % 2 == 0) begin
+        send(3, make(3, COUNT_STORE, (i / 2) % 8));
+        send(4, make(4, COUNT_ONLY, 8 + (i / 2) % 8));
+      end else begin
+        send(3, make(3, COUNT_ONLY, 16 + (i / 2) % 8));
+        send(4, make(4, COUNT_ONLY, 24 + (i / 2) % 8));
+      end
+    end
+
+    step(warm);
+    window_start = cycle;
+    inputs_start = sent_by(0) + sent_by(1) + sent_by(2) + sent_by(3) + sent_by(4);
+    ramp_start = sent_by(3) + sent_by(4);
+    tasks_start = u_core.transfers;
+    fork
+      begin
+        // error bits stay clear under load; tables 3 and 4 are left alone so no dispatch slot is taken
+        while (cycle < window_start + window - 200) expect_errors("workload, under load");
+      end
+      step(window);
+    join
+    inputs_end = sent_by(0) + sent_by(1) + sent_by(2) + sent_by(3) + sent_by(4);
+    ramp_end = sent_by(3) + sent_by(4);
+    tasks_end = u_core.transfers;
+    if (queued() == 0) fail("workload: sources ran dry inside the measuring window");
+
+    per_port = real'(inputs_end - inputs_start) / (5.0 * window);
+    arrivals = real'(ramp_end - ramp_start) / window;
+    dispatches = real'(tasks_end - tasks_start) / window;
+    $display("FIGURE wavelets_per_port_cycle %0.4f", per_port);
+    $display("FIGURE arrivals_per_cycle %0.4f", arrivals);
+    $display("FIGURE dispatches_per_cycle %0.4f", dispatches);
+    if (per_port < 1.0) fail($sformatf("workload: %0.4f wavelets per port per cycle, specified 1", per_port));
+    if (arrivals < 2.0) fail($sformatf("workload: %0.4f arrivals per cycle, specified 2", arrivals));
+    if (dispatches < 1.0) fail($sformatf("workload: %0.4f dispatches per cycle, specified 1", dispatches));
+    $display("workload: %0d cycles measured after %0d of warm-up; deliveries north %0d south %0d east %0d west %0d",
+             window, warm, received_by(0), received_by(1), received_by(2), received_by(3));
+
+    settle_and_check("workload end");
+    expect_full_credits("workload end");
+    expect_states(0, 31, "workload end");
+    expect_queues(0, 7, "workload end");
+    $display("workload: %0d tasks, %0d dequeue responses, %0d ring words passed", u_core.transfers, u_core.responses,
+             u_ring.words_passed);
+  endtask
+
+  //----------------------------------------------------------------------------------------------
+  // latency without contention
+  //----------------------------------------------------------------------------------------------
+  function automatic longint send_cycle_of(int port);
+    return port == INJECTION ? u_core.last_inj_cycle : port_peer_send(port);
+  endfunction
+
+  function automatic longint port_peer_send(int port);
+    case (port)
+      0: return u_north.last_send_cycle;
+      1: return u_south.last_send_cycle;
+      2: return u_east.last_send_cycle;
+      default: return u_west.last_send_cycle;
+    endcase
+  endfunction
+
+  function automatic longint last_receive(int port);
+    case (port)
+      0: return u_north.last_receive_cycle;
+      1: return u_south.last_receive_cycle;
+      2: return u_east.last_receive_cycle;
+      default: return u_west.last_receive_cycle;
+    endcase
+  endfunction
+
+  task automatic test_latency();
+    int hop_max = 0;
+    int task_max = 0;
+    int hop;
+    int to_task;
+    longint appeared;
+
+    route(56, TO_NORTH);
+    route(57, TO_SOUTH);
+    route(58, TO_EAST);
+    route(59, TO_WEST);
+    route(60, TO_RAMP);
+    route(61, TO_RAMP | TO_EAST);
+    program_handler(60, 1, 0);
+    program_handler(61, 2, 2);
+    wait_quiet("latency setup");
+
+    for (int p = 0; p < INPUTS; p++) begin
+      for (int o = 0; o < LINKS; o++) begin
+        send(p, make(p, 2'($urandom()), 56 + o));
+        wait_quiet("latency hop");
+        hop = int'(last_receive(o) - send_cycle_of(p));
+        if (hop != 4) fail($sformatf("hop from %s to %s took %0d cycles, specified 4", input_name(p), output_name(o), hop));
+        if (hop > hop_max) hop_max = hop;
+      end
+    end
+
+    for (int p = 0; p < INPUTS; p++) begin
+      appeared = u_core.appearances;
+      send(p, make(p, COUNT_ONLY, 60));
+      wait_quiet("latency ramp");
+      to_task = int'(u_core.appear_cycles[u_core.appear_cycles.size() - 1] - send_cycle_of(p)) - 4;
+      if (u_core.appearances != appeared + 1) fail("latency: one count wavelet did not give exactly one task");
+      if (to_task != 7)
+        fail($sformatf("ramp to task from %s took %0d cycles after the hop, specified 7", input_name(p), to_task));
+      if (to_task > task_max) task_max = to_task;
+
+      // a fan-in 2 round completed by the second wavelet, with a copy to east
+      send(p, make(p, COUNT_STORE, 61));
+      wait_quiet("latency fan-in 2");
+      send(p, make(p, COUNT_STORE, 61));
+      wait_quiet("latency fan-in 2");
+      to_task = int'(u_core.appear_cycles[u_core.appear_cycles.size() - 1] - send_cycle_of(p)) - 4;
+      if (to_task != 7)
+        fail($sformatf("ramp to task of a fan-in 2 round from %s took %0d cycles after the hop", input_name(p), to_task));
+      if (to_task > task_max) task_max = to_task;
+    end
+    $display("FIGURE hop_cycles %0d", hop_max);
+    $display("FIGURE ramp_to_task_cycles %0d", task_max);
+    settle_and_check("latency end");
+  endtask
+
+  //----------------------------------------------------------------------------------------------
+  // credits: late peer, limited grants, head-of-line, a neighbour's protocol error, peers going down
+  //----------------------------------------------------------------------------------------------
+  task automatic test_credits();
+    longint grant;
+    longint rise;
+    int     seen;
+
+    // north comes up late, east grants nothing yet
+    u_north.want_up = 0;
+    u_east.grant_limit = 0;
+    start();
+    step(30);
+    if (u_north.credits_in != 0) fail("credits: rtt granted credit to north while north_peer_up was 0");
+    u_north.want_up = 1;
+    step(12);
+    rise = u_north.up_cycle;
+    seen = 0;
+    foreach (u_north.credit_cycles[i]) begin
+      if (u_north.credit_cycles[i] != rise + 2 + seen)
+        fail($sformatf("credits: north credit %0d came %0d cycles after north_peer_up rose, expected %0d", seen,
+                       u_north.credit_cycles[i] - rise, 2 + seen));
+      seen++;
+    end
+    if (seen != BUFFER_ENTRIES) fail($sformatf("credits: north got %0d credits after it came up, expected 8", seen));
+
+    // west fills its buffer behind a head that waits for east
+    route(1, TO_EAST);
+    route(2, TO_NORTH);
+    for (int i = 0; i < 10; i++) send(3, make(3, 2'($urandom()), 1));
+    send(3, make(3, 2'($urandom()), 2));
+    step(60);
+    if (u_east.received != 0 || u_north.received != 0)
+      fail("credits: wavelets left while the head of the west buffer had no credit");
+    if (u_west.sent != BUFFER_ENTRIES)
+      fail($sformatf("credits: west could send %0d wavelets into a blocked 8-entry buffer", u_west.sent));
+    u_east.grant_limit = 1;
+    step(3);
+    grant = u_east.last_grant_cycle;
+    step(20);
+    if (u_east.received != 1) fail($sformatf("credits: one credit from east let %0d wavelets out", u_east.received));
+    else if (u_east.last_receive_cycle != grant + 3)
+      fail($sformatf("credits: a waiting wavelet left %0d cycles after its credit, specified 3",
+                     u_east.last_receive_cycle - grant));
+    u_east.grant_limit = 2;
+    step(30);
+    if (u_east.received != 3) fail($sformatf("credits: three credits from east let %0d wavelets out", u_east.received));
+    if (u_north.received != 0) fail("credits: a wavelet passed the blocked head of its buffer");
+    u_east.grant_limit = -1;
+    settle_and_check("credits, limited grants");
+
+    // a wavelet that west sends without credit is dropped
+    u_east.grant_limit = 0;
+    for (int i = 0; i < 8; i++) send(0, make(0, COUNT_ONLY, 1));
+    wait_quiet("credits, east credit used up");
+    for (int i = 0; i < 8; i++) send(3, make(3, COUNT_ONLY, 1));
+    step(40);
+    if (u_west.balance != 0) fail("credits: west still holds credit after filling a blocked buffer");
+    u_west.send_queue.push_back(wavelet(COUNT_ONLY, 6'd1, 32'hdead_beef));
+    u_west.force_sends = 1;
+    step(20);
+    u_east.grant_limit = -1;
+    settle_and_check("credits, dropped wavelet");
+
+    // each neighbour goes down for a while in mid-traffic
+    for (int t = 0; t < 32; t++) route(t, 5'($urandom_range(1, 15)));
+    set_drain_percent(80);
+    set_send_percent(70);
+    for (int i = 0; i < 500; i++)
+      for (int p = 0; p < INPUTS; p++) send(p, make(p, 2'($urandom()), $urandom_range(0, 31)));
+    // while down, the neighbour's rx_valid and tx_credit toggle at random and must be ignored
+    for (int side = 0; side < LINKS; side++) begin
+      step(60 + $urandom_range(0, 20));
+      set_peer(side, 0);
+      step(20 + $urandom_range(0, 10));
+      set_peer(side, 1);
+    end
+    settle_and_check("credits, peers down and up");
+    set_drain_percent(100);
+    set_send_percent(100);
+  endtask
+
+  function automatic void set_peer(int side, bit on);
+    case (side)
+      0: begin
+        u_north.want_up = on;
+        u_north.garbage = !on;
+      end
+      1: begin
+        u_south.want_up = on;
+        u_south.garbage = !on;
+      end
+      2: begin
+        u_east.want_up = on;
+        u_east.garbage = !on;
+      end
+      default: begin
+        u_west.want_up = on;
+        u_west.garbage = !on;
+      end
+    endcase
+  endfunction
+
+  //----------------------------------------------------------------------------------------------
+  // resets: rst_n and ring_rst_n alone in mid-traffic, and accesses in the first cycle after each
+  //----------------------------------------------------------------------------------------------
+  task automatic load_traffic_tables();
+    for (int t = 0; t < 16; t++) route(t, TO_RAMP | 5'($urandom_range(0, 15)));
+    for (int t = 16; t < 32; t++) route(t, 5'($urandom_range(1, 15)));
+    for (int h = 0; h < 16; h++) program_handler(h, $urandom_range(1, 3), $urandom_range(0, 3), 0);
+  endtask
+
+  task automatic load_traffic(int count);
+    for (int i = 0; i < count; i++)
+      for (int p = 0; p < INPUTS; p++) send(p, make(p, 2'($urandom()) | 2'b10, $urandom_range(0, 31)));
+  endtask
+
+  task automatic test_resets();
+    logic [27:0] data;
+    logic [27:0] code_before;
+    logic [27:0] base_before;
+    longint      asserted;
+    longint      released;
+    longint      mark;
+
+    load_traffic_tables();
+    for (int i = 32; i < 64; i++) route(i, 5'($urandom_range(1, 31)));
+    for (int h = 16; h < 64; h++) begin
+      ring_write(TABLE_FAN_IN, h, 28'($urandom_range(1, 127)));
+      ring_write(TABLE_PRIORITY, h, 28'($urandom_range(1, 3)));
+    end
+    set_send_percent(60);
+    set_drain_percent(90);
+    code_before = model.code[5];
+    base_before = model.base[5];
+
+    // fabric reset in the middle of a ring write, with traffic everywhere
+    load_traffic(300);
+    step(150);
+    ring_write_taken(TABLE_PRIORITY, 40, 28'd3);
+    step($urandom_range(0, 4));
+    fabric_reset_assert();
+    set_garbage(1);
+    u_north.send_queue.delete();
+    u_south.send_queue.delete();
+    u_east.send_queue.delete();
+    u_west.send_queue.delete();
+    step(30);
+    // a ring write that finds the fabric in reset goes out busy until the reset has crossed back
+    u_ring.request_done = 0;
+    fork
+      ring_write(TABLE_PRIORITY, 41, 28'd2);
+    join_none
+    step(60);
+    set_garbage(0);
+    step();
+    fabric_reset_release_with_probe(1);
+    wait (u_ring.request_done);
+    check_initial_credits();
+    wait_quiet("resets, after fabric reset");
+    expect_full_credits("resets, after fabric reset");
+    expect_errors("resets, re-arm one cycle early is ignored");
+    ring_read(TABLE_PRIORITY, 40, data);
+    if (data !== 28'd0 && data !== 28'd3) fail($sformatf("resets: a ring write in flight at rst_n left priority %0d", data));
+    model.priority_level[40] = data[1:0];
+    expect_table(TABLE_PRIORITY, 41, "resets, write taken after the fabric reset");
+    for (int i = 0; i < 64; i++) begin
+      expect_table(TABLE_ROUTE, i, "resets, routes cleared");
+      expect_table(TABLE_FAN_IN, i, "resets, fan-in cleared");
+      if (i != 40) expect_table(TABLE_PRIORITY, i, "resets, priority cleared");
+      expect_table(TABLE_STATE, i, "resets, state cleared");
+      if (i < 16) expect_table(TABLE_QUEUE, i, "resets, queue cleared");
+    end
+    ring_read(TABLE_CODE, 5, data);
+    if (data !== code_before) fail("resets: a code entry changed across the fabric reset");
+    ring_read(TABLE_BASE, 5, data);
+    if (data !== base_before) fail("resets: a base address changed across the fabric reset");
+
+    // second fabric reset: re-arm, dequeue and inject in the first cycles the block takes them
+    fabric_reset_assert();
+    step(20);
+    fabric_reset_release_with_probe(2);
+    check_initial_credits();
+    wait_quiet("resets, first-cycle accesses");
+    expect_full_credits("resets, first-cycle accesses");
+    if (u_core.empties_of[7] != 1) fail("resets: the dequeue in the first cycle of core_deq_ready got no empty response");
+    expect_errors("resets, re-arm in the first cycle after reset");
+    clear_errors();
+
+    // traffic again after the reset
+    load_traffic_tables();
+    load_traffic(200);
+    step(100);
+
+    // ring reset in mid-traffic, after the write was taken: the write is performed
+    for (int k = 0; k < 3; k++) begin
+      ring_write_taken(TABLE_ROUTE, 62, 28'(5'b00101 + k));
+      repeat (k) @(negedge ring_clk);
+      u_ring.assert_reset(asserted);
+      repeat (3) @(negedge ring_clk);
+      ring_reset_release_with_first_access();
+      expect_table(TABLE_ROUTE, 62, "resets, ring reset after a write was taken");
+    end
+
+    // ring reset while the write word is still inside the stage: never performed
+    for (int k = 0; k < 2; k++) begin
+      logic [63:0] word;
+      word = u_ring.command(OPERATION_WRITE, TABLE_ROUTE, 63, 28'h1f, 0);
+      wait (!u_ring.request_pending);
+      @(negedge ring_clk);
+      #1.0;
+      u_ring.probe_word = word;
+      u_ring.probe_pending = 1;
+      repeat (k) @(negedge ring_clk);
+      u_ring.assert_reset(asserted);
+      repeat (3) @(negedge ring_clk);
+      ring_reset_release_with_first_access();
+      expect_table(TABLE_ROUTE, 63, "resets, ring reset before a write was taken");
+    end
+
+    expect_table(TABLE_ROUTE, 3, "resets, routes kept across the ring reset");
+    expect_table(TABLE_FAN_IN, 3, "resets, fan-in kept across the ring reset");
+    settle_and_check("resets end");
+    set_send_percent(100);
+    set_drain_percent(100);
+  endtask
+
+  // release rst_n; variant 1 re-arms one cycle early, variant 2 re-arms, dequeues and injects on the first chances
+  task automatic fabric_reset_release_with_probe(int variant);
+    step();
+    rst_n = 1;
+    $display("%t: rst_n released in cycle %0d", $time, cycle);
+    release_cycle = cycle;
+    u_ring.fabric_up_at = u_ring.cycle;
+    u_ring.fabric_ready_at = u_ring.cycle + 10;
+    if (variant == 1) begin
+      // a re-arm in the last cycle of the synchroniser is ignored
+      u_core.manual_done.push_back(0);
+      step();
+      model.fabric_down = 0;
+    end else begin
+      step();
+      model.fabric_down = 0;
+      u_core.manual_done.push_back(1);
+      step();
+      u_core.manual_deq.push_back(7);
+      u_core.inj_percent = 100;
+      u_west.send_percent = 100;
+      u_core.inj_credit_delay = 0;
+      u_core.inj_queue.push_back(make(4, COUNT_STORE, 9));
+      u_west.credit_delay = 1;
+      u_west.send_queue.push_back(make(3, COUNT_STORE, 9));
+      step(12);
+      u_core.inj_credit_delay = 1;
+      u_west.credit_delay = 3;
+      set_send_percent(60);
+      if (u_core.last_inj_cycle != release_cycle + 4)
+        fail($sformatf("resets: the first injection went in %0d cycles after rst_n rose, expected 4",
+                       u_core.last_inj_cycle - release_cycle));
+      if (u_west.last_send_cycle != release_cycle + 5)
+        fail($sformatf("resets: the first west wavelet went in %0d cycles after rst_n rose, expected 5",
+                       u_west.last_send_cycle - release_cycle));
+    end
+  endtask
+
+  // release ring_rst_n; a probe in the last cycle of the synchroniser is lost, a read in the first cycle is taken
+  task automatic ring_reset_release_with_first_access();
+    longint released;
+    logic [27:0] data;
+    u_ring.release_reset(released);
+    u_ring.probe_word = u_ring.command(OPERATION_READ, TABLE_ROUTE, 0, '0, 0);
+    u_ring.probe_pending = 1;
+    ring_read(TABLE_FAN_IN, 3, data);
+    if (data !== model.table_value(TABLE_FAN_IN, 3))
+      fail($sformatf("resets: first ring read after the ring reset returned %07h", data));
+  endtask
+
+  //----------------------------------------------------------------------------------------------
+  // ring: every table written and read back
+  //----------------------------------------------------------------------------------------------
+  task automatic test_ring();
+    logic [27:0] data;
+    logic [27:0] value;
+    int          width [5] = '{5, 7, 2, 28, 28};
+
+    for (int t = 0; t < 5; t++)
+      for (int i = 0; i < 64; i++) begin
+        value = 28'($urandom());
+        if (t == TABLE_FAN_IN && value[6:0] == 0) value[0] = 1;
+        ring_write(t, i, value);
+      end
+    for (int t = 0; t < 8; t++)
+      for (int i = 0; i < 64; i++) expect_table(t, i, "ring read-back");
+
+    // read-only and absent tables
+    ring_write(TABLE_STATE, 9, 28'hfffffff);
+    expect_table(TABLE_STATE, 9, "ring, write to the state table");
+    ring_write(TABLE_QUEUE, 9, 28'hfffffff);
+    expect_table(TABLE_QUEUE, 9, "ring, write to the queue table");
+    for (int t = 8; t < 16; t++) begin
+      ring_write(t, t, 28'($urandom()));
+      ring_read(t, t, data);
+      if (data !== '0) fail($sformatf("ring: table %0d reads %07h", t, data));
+    end
+    for (int t = 0; t < 8; t++) expect_table(t, 8, "ring, after writes to absent tables");
+
+    // index bits 39:38 set: done with no effect, read 0
+    for (int t = 0; t < 5; t++) begin
+      logic [27:0] ignored;
+      int          index;
+      index = 8'(64 * $urandom_range(1, 3) + 17);
+      u_ring.access(OPERATION_WRITE, t, index, 28'($urandom()), ignored);
+      u_ring.access(OPERATION_READ, t, index, '0, data);
+      if (data !== '0) fail($sformatf("ring: table %0d index %02h reads %07h", t, index, data));
+      expect_table(t, 17, "ring, after an index with bits 39:38 set");
+    end
+
+    // a command for a later tile passes with one hop less and is not performed here
+    wait (!u_ring.request_pending);
+    @(negedge ring_clk);
+    #1.0;
+    u_ring.probe_word = u_ring.command(OPERATION_WRITE, TABLE_ROUTE, 20, 28'h1f, 1);
+    u_ring.probe_pending = 1;
+    repeat (4) @(negedge ring_clk);
+
+    // a write taken after a read has started frees the read buffer, so the read returns the new value
+    begin
+      logic [27:0] ignored;
+      u_ring.access(OPERATION_READ, TABLE_CODE, 7, '0, ignored, 0, 1);
+      if (u_ring.answer_word[45] !== 1'b1) fail("ring: the first pass of a read was not busy");
+      repeat (12) @(negedge ring_clk);
+      ring_write(TABLE_CODE, 7, ~model.code[7]);
+      expect_table(TABLE_CODE, 7, "ring, read after a write that freed the read buffer");
+    end
+
+    // while the stage holds read data, words for that entry that are not addressed here pass unchanged
+    begin
+      logic [27:0] ignored;
+      logic [63:0] word;
+      u_ring.access(OPERATION_READ, TABLE_BASE, 9, '0, ignored, 0, 1);
+      repeat (12) @(negedge ring_clk);
+      for (int k = 0; k < 3; k++) begin
+        @(negedge ring_clk);
+        #1.0;
+        word = u_ring.command(OPERATION_READ, TABLE_BASE, 9, '0, k == 0 ? 1 : 0);
+        if (k == 1) word[45] = 1'b1;
+        if (k == 2) word[44] = 1'b1;
+        u_ring.probe_word = word;
+        u_ring.probe_pending = 1;
+      end
+      repeat (3) @(negedge ring_clk);
+      expect_table(TABLE_BASE, 9, "ring, read answered after words for other tiles passed");
+    end
+
+    // error bits: index ignored, writes of 1 clear
+    ring_read(TABLE_ERRORS, 33, data);
+    model.check_errors(data, "ring, error table");
+    ring_write(TABLE_ERRORS, 12, 28'hfffffff);
+    expect_errors("ring, error clear");
+    expect_table(TABLE_ROUTE, 20, "ring, command for another tile");
+
+    // a loaded route and handler work
+    route(2, TO_RAMP | TO_SOUTH);
+    program_handler(2, 1, 1);
+    send(0, make(0, COUNT_ONLY, 2));
+    settle_and_check("ring end");
+    $display("ring: %0d commands, %0d busy answers, %0d words passed", u_ring.commands, u_ring.busy_answers,
+             u_ring.words_passed);
+  endtask
+
+  //----------------------------------------------------------------------------------------------
+  // error bits
+  //----------------------------------------------------------------------------------------------
+  task automatic fill_pipeline(int first, int count);
+    for (int h = first; h < first + count; h++) begin
+      route(h, TO_RAMP);
+      program_handler(h, 1, 0);
+    end
+    for (int h = first; h < first + count; h++) send(INJECTION, make(4, COUNT_ONLY, h));
+  endtask
+
+  task automatic test_errors();
+    logic [27:0] data;
+
+    // re-arm of a handler that is not locked
+    route(5, TO_RAMP);
+    program_handler(5, 2, 0);
+    u_core.manual_done.push_back(5);
+    step(10);
+    expect_errors("errors, re-arm of an unlocked handler");
+    expect_table(TABLE_STATE, 5, "errors, state after an ignored re-arm");
+    clear_errors();
+    expect_errors("errors, cleared");
+
+    // re-arm of a handler that is still ready: dispatch is held, so handler 6 waits with its ready bit
+    u_core.ready_mode = u_core.READY_LOW;
+    fill_pipeline(40, 12);
+    step(60);
+    route(6, TO_RAMP);
+    program_handler(6, 1, 0);
+    send(INJECTION, make(4, COUNT_ONLY, 6));
+    step(40);
+    expect_table(TABLE_STATE, 6, "errors, handler ready behind a held dispatch");
+    u_core.manual_done.push_back(6);
+    step(10);
+    expect_table(TABLE_STATE, 6, "errors, state after re-arm of a ready handler");
+    expect_errors("errors, re-arm of a ready handler");
+    u_core.ready_mode = u_core.READY_ALWAYS;
+    settle_and_check("errors, ready handler dispatched once");
+    clear_errors();
+
+    // count overflow: handler 7 is locked and not re-armed while 130 more arrivals come
+    route(7, TO_RAMP);
+    program_handler(7, 1, 2);
+    u_core.hold_rearm[7] = 1;
+    for (int i = 0; i < 131; i++) send(i % 5, make(i % 5, COUNT_ONLY, 7));
+    wait_quiet("errors, overflow");
+    expect_table(TABLE_STATE, 7, "errors, count held at -128");
+    expect_errors("errors, count overflow");
+    // partial clear keeps the other bits
+    u_core.manual_done.push_back(5);
+    step(10);
+    ring_write(TABLE_ERRORS, 0, 28'd1 << ERROR_COUNT_OVERFLOW);
+    expect_errors("errors, one bit cleared");
+    ring_write(TABLE_FAN_IN, 7, 28'd1);
+    expect_table(TABLE_STATE, 7, "errors, fan-in write re-arms an overflowed handler");
+    u_core.hold_rearm[7] = 0;
+    clear_errors();
+
+    // queue full on a disabled handler: its stores are written like any other
+    route(9, TO_RAMP);
+    model.ordered[9] = 1;
+    for (int i = 0; i < QUEUE_DEPTH + 3; i++) begin
+      send(i % 5, make(i % 5, STORE_ONLY, 9));
+      step(8);
+    end
+    wait_quiet("errors, queue full");
+    expect_table(TABLE_QUEUE, 9, "errors, full queue");
+    expect_table(TABLE_STATE, 9, "errors, stores to a disabled handler do not count");
+    expect_errors("errors, queue full");
+    for (int i = 0; i < QUEUE_DEPTH + 2; i++) u_core.manual_deq.push_back(9);
+    wait_quiet("errors, queue drained");
+    if (u_core.words_of[9] != QUEUE_DEPTH || u_core.empties_of[9] != 2)
+      fail($sformatf("errors: a full queue gave %0d words and %0d empty responses", u_core.words_of[9],
+                     u_core.empties_of[9]));
+    expect_table(TABLE_QUEUE, 9, "errors, drained queue");
+    clear_errors();
+
+    // tag_range and parity cannot be provoked here
+    $display("errors: tag_range cannot occur with HANDLERS = %0d, every 6-bit tag names a handler", HANDLERS);
+    $display("errors: parity is not provoked, every bank word is written by the block with good parity");
+    settle_and_check("errors end");
+  endtask
+
+  //----------------------------------------------------------------------------------------------
+  // design-review cases
+  //----------------------------------------------------------------------------------------------
+  task automatic test_dr_cases();
+    longint tasks_before;
+
+    for (int h = 0; h < 64; h++) route(h, TO_RAMP);
+
+    // DR-1: ready falls in the cycle a task appears and stays low for 100 cycles
+    for (int h = 0; h < 10; h++) program_handler(h, 1, 0);
+    u_core.ready_mode = u_core.READY_DROP;
+    u_core.drop_cycles = 100;
+    for (int h = 0; h < 10; h++) send(h % 5, make(h % 5, COUNT_ONLY, h));
+    wait_quiet("DR-1, ready dropped for 100 cycles", 4000);
+    if (u_core.transfers != 10) fail($sformatf("DR-1: 10 ready handlers gave %0d tasks", u_core.transfers));
+
+    // DR-1: ready toggling every cycle, then random, with many handlers re-readied
+    for (int h = 10; h < 40; h++) program_handler(h, $urandom_range(1, 2), $urandom_range(0, 3));
+    for (int mode = 1; mode <= 2; mode++) begin
+      tasks_before = u_core.transfers;
+      u_core.ready_mode = mode;
+      for (int i = 0; i < 300; i++) send(i % 5, make(i % 5, COUNT_ONLY, $urandom_range(0, 39)));
+      wait_quiet("DR-1, ready toggling");
+      $display("DR-1: ready mode %0d gave %0d tasks", mode, u_core.transfers - tasks_before);
+    end
+    u_core.ready_mode = u_core.READY_ALWAYS;
+    expect_states(0, 39, "DR-1 end");
+
+    // DR-2: 200 wavelets to a fan-in 1 handler give 200 tasks, in two streams of one wavelet per cycle
+    program_handler(42, 1, 3);
+    tasks_before = u_core.transfers;
+    for (int burst = 0; burst < 2; burst++) begin
+      for (int i = 0; i < 100; i++) send(3, make(3, COUNT_ONLY, 42));
+      wait_quiet("DR-2, fan-in 1 stream");
+    end
+    if (model.tasks[42] != 200 || u_core.transfers - tasks_before != 200)
+      fail($sformatf("DR-2: 200 wavelets to a fan-in 1 handler gave %0d tasks", u_core.transfers - tasks_before));
+    expect_table(TABLE_STATE, 42, "DR-2 after the stream");
+
+    // DR-2: fan-in 4 with the producers two rounds ahead of the re-arm
+    program_handler(43, 4, 1);
+    u_core.hold_rearm[43] = 1;
+    for (int i = 0; i < 4; i++) begin
+      send(0, make(0, COUNT_ONLY, 43));
+      send(1, make(1, COUNT_ONLY, 43));
+      send(4, make(4, COUNT_ONLY, 43));
+    end
+    wait_quiet("DR-2, rounds ahead");
+    expect_table(TABLE_STATE, 43, "DR-2, count two rounds below zero");
+    for (int round = 0; round < 3; round++) begin
+      u_core.manual_done.push_back(43);
+      wait_quiet("DR-2, re-arm");
+      expect_table(TABLE_STATE, 43, "DR-2, after a re-arm");
+    end
+    if (model.tasks[43] != 3) fail($sformatf("DR-2: three rounds of fan-in 4 gave %0d tasks", model.tasks[43]));
+    u_core.hold_rearm[43] = 0;
+
+    // DR-4: a single ready handler gives exactly one task
+    program_handler(44, 1, 0);
+    u_core.hold_rearm[44] = 1;
+    send(2, make(2, COUNT_ONLY, 44));
+    step(200);
+    if (model.tasks[44] != 1) fail($sformatf("DR-4: a single ready handler gave %0d tasks", model.tasks[44]));
+    expect_table(TABLE_STATE, 44, "DR-4, locked after its one task");
+    u_core.manual_done.push_back(44);
+    wait_quiet("DR-4, re-arm");
+    expect_table(TABLE_STATE, 44, "DR-4, unlocked by the re-arm");
+    u_core.hold_rearm[44] = 0;
+
+    // DR-7: fan-in 40, dispatch held, the 25th early store finds the queue full
+    program_handler(45, 40, 0, 40);
+    model.ordered[45] = 1;
+    u_core.ready_mode = u_core.READY_LOW;
+    for (int i = 0; i < 80; i++) begin
+      send(i % 5, make(i % 5, COUNT_STORE, 45));
+      step(8);
+    end
+    step(40);
+    if (!core_task_valid || core_task_handler != 45) fail("DR-7: the task of handler 45 is not offered");
+    // the offered task was nominated, so its ready bit is already clear
+    expect_value(TABLE_STATE, 45, model.table_value(TABLE_STATE, 45) & ~28'h200, "DR-7, count after the early stores");
+    expect_table(TABLE_QUEUE, 45, "DR-7, full queue");
+    expect_errors("DR-7, queue_full");
+    u_core.ready_mode = u_core.READY_ALWAYS;
+    wait_quiet("DR-7, both rounds");
+    if (model.tasks[45] != 2) fail($sformatf("DR-7: two rounds gave %0d tasks", model.tasks[45]));
+    if (u_core.words_of[45] != QUEUE_DEPTH || u_core.empties_of[45] != 80 - QUEUE_DEPTH)
+      fail($sformatf("DR-7: the core found %0d words and %0d empty slots, expected %0d and %0d", u_core.words_of[45],
+                     u_core.empties_of[45], QUEUE_DEPTH, 80 - QUEUE_DEPTH));
+    expect_table(TABLE_STATE, 45, "DR-7 end");
+    expect_table(TABLE_QUEUE, 45, "DR-7 end");
+    clear_errors();
+    settle_and_check("DR cases end");
+  endtask
+
+  //----------------------------------------------------------------------------------------------
+  // priority levels and round-robin within a level
+  //----------------------------------------------------------------------------------------------
+  int level_of [HANDLERS] = '{default: 0};
+  int order[$];
+
+  task automatic test_priority();
+    logic [27:0] data;
+    int          in_pipeline[$];
+    int          held;
+    longint      start_transfers;
+    longint      late_mark;
+    int          late_position;
+
+    for (int h = 0; h < 64; h++) route(h, TO_RAMP);
+    u_core.ready_mode = u_core.READY_LOW;
+
+    // fillers at level 0 fill the dispatch pipeline
+    for (int h = 0; h < 16; h++) program_handler(h, 1, 0);
+    for (int h = 0; h < 16; h++) send(INJECTION, make(4, COUNT_ONLY, h));
+    step(80);
+    for (int h = 0; h < 16; h++) begin
+      ring_read(TABLE_STATE, h, data);
+      if (data === 28'h100) in_pipeline.push_back(h);
+      else if (data !== 28'h300) fail($sformatf("priority: filler %0d in state %03h", h, data));
+    end
+    held = in_pipeline.size();
+    $display("priority: %0d handlers held in the dispatch pipeline", held);
+    if (held == 0 || held > 12) fail($sformatf("priority: %0d handlers nominated while dispatch was held", held));
+
+    // three groups become ready while dispatch is held
+    for (int h = 0; h < 16; h++) level_of[h] = 0;
+    for (int h = 16; h < 40; h++) begin
+      level_of[h] = 3 - (h - 16) / 8;
+      program_handler(h, 1, level_of[h]);
+    end
+    for (int i = 0; i < 24; i++) send(i % 5, make(i % 5, COUNT_ONLY, 39 - (i * 7) % 24));
+    step(80);
+    // a level written while the handler is ready takes effect at once
+    ring_write(TABLE_PRIORITY, 38, 28'd3);
+    level_of[38] = 3;
+    step(20);
+
+    start_transfers = u_core.transfers;
+    u_core.ready_mode = u_core.READY_ALWAYS;
+    wait_quiet("priority drain");
+    order.delete();
+    for (int i = int'(start_transfers); i < u_core.task_log.size(); i++) order.push_back(u_core.task_log[i]);
+    if (order.size() != 40) fail($sformatf("priority: 40 ready handlers gave %0d tasks", order.size()));
+    foreach (in_pipeline[i]) begin
+      int found = 0;
+      for (int j = 0; j < held && j < order.size(); j++) if (order[j] == in_pipeline[i]) found = 1;
+      if (!found) fail($sformatf("priority: handler %0d was nominated first but not dispatched first", in_pipeline[i]));
+    end
+    for (int i = held + 1; i < order.size(); i++)
+      if (level_of[order[i]] > level_of[order[i - 1]])
+        fail($sformatf("priority: handler %0d at level %0d went after handler %0d at level %0d", order[i],
+                       level_of[order[i]], order[i - 1], level_of[order[i - 1]]));
+    check_rotation(held);
+
+    // a handler that becomes ready among three busy ones at its level waits less than HANDLERS nominations
+    for (int h = 50; h < 54; h++) program_handler(h, 1, 2);
+    for (int i = 0; i < 200; i++) send(i % 4, make(i % 4, COUNT_ONLY, 50 + i % 3));
+    step(60);
+    late_mark = u_core.transfers;
+    send(INJECTION, make(4, COUNT_ONLY, 53));
+    wait_quiet("priority fairness");
+    late_position = -1;
+    for (int i = int'(late_mark); i < u_core.task_log.size(); i++)
+      if (u_core.task_log[i] == 53 && late_position < 0) late_position = i - int'(late_mark);
+    if (model.tasks[53] != 1) fail("priority: handler 53 was not dispatched once");
+    else if (late_position > HANDLERS - 1 + 16)
+      fail($sformatf("priority: handler 53 waited %0d nominations within its level", late_position));
+    settle_and_check("priority end");
+  endtask
+
+  // inside each level the order is one round-robin pass: ascending, starting anywhere
+  function automatic void check_rotation(int from);
+    int descents;
+    int run_start;
+    run_start = from;
+    for (int i = from; i <= order.size(); i++) begin
+      if (i == order.size() || (i > run_start && level_of[order[i]] != level_of[order[run_start]])) begin
+        descents = 0;
+        for (int j = run_start + 1; j < i; j++) if (order[j] < order[j - 1]) descents++;
+        if (descents > 1 || (descents == 1 && order[i - 1] > order[run_start]))
+          fail($sformatf("priority: level %0d was not served in round-robin order", level_of[order[run_start]]));
+        run_start = i;
+      end
+    end
+  endfunction
+
+  //----------------------------------------------------------------------------------------------
+  // dequeue: empty responses, order, a burst on one bank against arrivals
+  //----------------------------------------------------------------------------------------------
+  task automatic test_dequeue();
+    int count;
+
+    for (int h = 0; h < 64; h++) route(h, TO_RAMP);
+
+    // empty queues answer empty with data 0, four cycles after a request without contention
+    u_core.min_latency = 1 << 30;
+    u_core.max_latency = 0;
+    for (int h = 0; h < 64; h += 5) begin
+      u_core.manual_deq.push_back(h);
+      step(8);
+    end
+    wait_quiet("dequeue, empty queues");
+    if (u_core.empties != 13) fail($sformatf("dequeue: 13 requests to empty queues gave %0d empty responses", u_core.empties));
+    if (u_core.min_latency != 4 || u_core.max_latency != 4)
+      fail($sformatf("dequeue: responses without contention took %0d to %0d cycles, specified 4", u_core.min_latency,
+                     u_core.max_latency));
+
+    // back-to-back requests to different banks keep the same latency
+    u_core.min_latency = 1 << 30;
+    u_core.max_latency = 0;
+    for (int h = 0; h < 16; h++) u_core.manual_deq.push_back((h * 7) % 16 + 16 * (h % 4));
+    wait_quiet("dequeue, back-to-back requests");
+    if (u_core.max_latency > 4 + 2)
+      fail($sformatf("dequeue: back-to-back requests to idle banks took up to %0d cycles", u_core.max_latency));
+
+    // spaced stores keep their order; requests at full rate across handlers
+    for (int h = 16; h < 32; h++) model.ordered[h] = 1;
+    for (int i = 0; i < 96; i++) begin
+      send(i % 5, make(i % 5, STORE_ONLY, 16 + i % 16));
+      step(8);
+    end
+    wait_quiet("dequeue, ordered stores");
+    expect_queues(16, 31, "dequeue, queues loaded");
+    for (int i = 0; i < 112; i++) u_core.manual_deq.push_back(16 + (i * 5) % 16);
+    wait_quiet("dequeue, ordered drain");
+    expect_queues(16, 31, "dequeue, queues drained");
+
+    // a dequeue burst on bank 3 while both lanes store into bank 3 at full rate
+    for (int h = 3; h < 64; h += 16) model.ordered[h] = 0;
+    for (int i = 0; i < 56; i++)
+      for (int p = 0; p < LINKS; p++) send(p, make(p, STORE_ONLY, 3 + 16 * ((i + p) % 4)));
+    step(20);
+    u_core.max_response_gap = 0;
+    for (int i = 0; i < 60; i++) u_core.manual_deq.push_back(3);
+    wait_quiet("dequeue, burst against arrivals");
+    if (u_core.words_of[3] + u_core.empties_of[3] != 60) fail("dequeue: the burst on bank 3 was not answered");
+    $display("dequeue: longest wait for a response during the burst on bank 3: %0d cycles", u_core.max_response_gap);
+    if (u_core.max_response_gap > 8)
+      fail($sformatf("dequeue: a request on a bank busy with arrivals waited %0d cycles", u_core.max_response_gap));
+    expect_queues(3, 3, "dequeue, bank 3 handler after the burst");
+    for (int h = 3; h < 64; h += 16) begin
+      count = model.stored[h].size();
+      for (int i = 0; i < count + 1; i++) u_core.manual_deq.push_back(h);
+    end
+    wait_quiet("dequeue, bank 3 drained");
+    expect_queues(0, 63, "dequeue end");
+
+    // counted stores: the operands of a task are there when the core dequeues them
+    for (int h = 32; h < 48; h++) program_handler(h, $urandom_range(1, 4), $urandom_range(0, 3), 0);
+    for (int h = 32; h < 48; h++) model.operands[h] = model.fan_in[h];
+    for (int i = 0; i < 400; i++) send(i % 5, make(i % 5, COUNT_STORE, 32 + $urandom_range(0, 15)));
+    settle_and_check("dequeue, counted stores");
+    expect_queues(32, 47, "dequeue, counted stores");
+    expect_states(32, 47, "dequeue, counted stores");
+  endtask
+
+  //----------------------------------------------------------------------------------------------
+  // every handler and queue: re-arm rules, saturation, pointers, entry counts and full queues
+  //----------------------------------------------------------------------------------------------
+  function automatic int parity_of(int value);
+    return $countones(value) % 2;
+  endfunction
+
+  task automatic test_handlers();
+    int depth [HANDLERS];
+
+    for (int h = 0; h < 64; h++) begin
+      route(h, TO_RAMP);
+      program_handler(h, 1, h % 4);
+      u_core.hold_rearm[h] = 1;
+    end
+
+    // a handler and every handler one index bit away are locked in turn; idle ones are re-armed first
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int h = 0; h < 64; h++) if (parity_of(h) == phase) send(h % 5, make(h % 5, COUNT_ONLY, h));
+      wait_quiet("handlers, half locked");
+      for (int h = 0; h < 64; h++) if (parity_of(h) != phase) u_core.manual_done.push_back(h);
+      for (int h = 0; h < 64; h++) if (parity_of(h) == phase) u_core.manual_done.push_back(h);
+      wait_quiet("handlers, re-armed");
+      expect_states(0, 63, "handlers, after legal and illegal re-arms");
+      expect_errors("handlers, illegal re-arms");
+      clear_errors();
+    end
+
+    // a legal re-arm while the handlers one index bit away wait ready behind a held dispatch
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int h = 0; h < 64; h++) if (parity_of(h) == phase) send(h % 5, make(h % 5, COUNT_ONLY, h));
+      wait_quiet("handlers, half dispatched");
+      u_core.ready_mode = u_core.READY_LOW;
+      for (int h = 0; h < 64; h++) if (parity_of(h) != phase) send(h % 5, make(h % 5, COUNT_ONLY, h));
+      step(100);
+      for (int h = 0; h < 64; h++) if (parity_of(h) == phase) u_core.manual_done.push_back(h);
+      wait (u_core.manual_done.size() == 0);
+      step(10);
+      expect_errors("handlers, re-arms beside ready handlers");
+      for (int h = 0; h < 64; h++) if (parity_of(h) == phase) expect_table(TABLE_STATE, h, "handlers, re-armed beside ready handlers");
+      u_core.ready_mode = u_core.READY_ALWAYS;
+      wait_quiet("handlers, other half dispatched");
+      for (int h = 0; h < 64; h++) if (parity_of(h) != phase) u_core.manual_done.push_back(h);
+      wait_quiet("handlers, other half re-armed");
+    end
+
+    // every count goes down to -128 and holds there
+    for (int i = 0; i < 64 * 130; i++) send(i % 5, make(i % 5, COUNT_ONLY, i % 64));
+    wait_quiet("handlers, saturation");
+    expect_states(0, 63, "handlers, saturated");
+    expect_errors("handlers, count overflow");
+    clear_errors();
+    for (int h = 0; h < 64; h++) ring_write(TABLE_FAN_IN, h, 28'(1 + h % 3));
+    expect_states(0, 63, "handlers, armed again");
+
+    // queues at several pointer positions; neighbours in index hold different counts
+    for (int round = 0; round < 3; round++) begin
+      for (int h = 0; h < 64; h++) depth[h] = 2 + parity_of(h) + round;
+      for (int i = 0; i < 5; i++)
+        for (int h = 0; h < 64; h++) if (i < depth[h]) send((h + i) % 5, make((h + i) % 5, STORE_ONLY, h));
+      wait_quiet("handlers, stores");
+      if (round != 1) expect_queues(0, 63, "handlers, entries held");
+      for (int h = 0; h < 64; h++)
+        for (int i = 0; i <= depth[h]; i++) u_core.manual_deq.push_back(h);
+      wait_quiet("handlers, queues drained");
+    end
+    if (u_core.empties != 3 * 64) fail($sformatf("handlers: drained queues gave %0d empty responses, expected 192", u_core.empties));
+
+    // in every bank two queues full: a store into the queue beside a full one sets no error, a store into it does
+    for (int layout = 0; layout < 2; layout++) begin
+      for (int h = 0; h < 64; h++) model.ordered[h] = 1;
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        for (int b = 0; b < 16; b++) begin
+          send(INJECTION, make(4, STORE_ONLY, b + 16 * layout));
+          send(INJECTION, make(4, STORE_ONLY, b + 16 * (layout + 2)));
+        end
+      wait_quiet("handlers, queues filled");
+      expect_errors("handlers, queues filled to the brim");
+      if (layout == 0) expect_queues(0, 63, "handlers, two full queues in every bank");
+      for (int b = 0; b < 16; b++) begin
+        send(INJECTION, make(4, STORE_ONLY, b + 16 * (layout ^ 1)));
+        send(INJECTION, make(4, STORE_ONLY, b + 16 * ((layout ^ 1) + 2)));
+        wait_quiet("handlers, stores beside full queues");
+        expect_errors("handlers, stores beside full queues");
+        for (int group = layout; group < 4; group += 2) begin
+          send(INJECTION, make(4, STORE_ONLY, b + 16 * group));
+          wait_quiet("handlers, store into a full queue");
+          expect_errors("handlers, store into a full queue");
+          clear_errors();
+        end
+      end
+      for (int h = 0; h < 64; h++)
+        for (int i = 0; i <= model.stored[h].size(); i++) u_core.manual_deq.push_back(h);
+      wait_quiet("handlers, full queues drained");
+    end
+    expect_queues(0, 63, "handlers end");
+    clear_errors();
+    settle_and_check("handlers end");
+  endtask
+
+  //----------------------------------------------------------------------------------------------
+  // multicast routing with random masks, back-pressure and every control value
+  //----------------------------------------------------------------------------------------------
+  task automatic test_multicast();
+    logic [4:0] mask;
+
+    for (int t = 0; t < 64; t++) begin
+      mask = 5'($urandom());
+      if (t < 4) mask = 5'd0;
+      if (t >= 4 && t < 8) mask = 5'b11111;
+      route(t, mask);
+    end
+    for (int h = 0; h < 64; h++)
+      if (model.route[h][RAMP]) program_handler(h, $urandom_range(1, 3), $urandom_range(0, 3), 0);
+    set_drain_percent(70);
+    set_send_percent(80);
+    u_core.ready_mode = u_core.READY_RANDOM;
+    for (int i = 0; i < 500; i++)
+      for (int p = 0; p < INPUTS; p++) send(p, make(p, 2'($urandom()), $urandom_range(0, 63)));
+    settle_and_check("multicast");
+    set_drain_percent(100);
+    set_send_percent(100);
+    u_core.ready_mode = u_core.READY_ALWAYS;
+    for (int h = 0; h < 64; h++)
+      for (int i = 0; i < model.stored[h].size() + 1; i++) u_core.manual_deq.push_back(h);
+    wait_quiet("multicast, queues drained");
+    expect_queues(0, 63, "multicast end");
+    expect_states(0, 63, "multicast end");
+    for (int o = 0; o < LINKS; o++)
+      $display("multicast: %s delivered %0d", output_name(o), model.delivered[o]);
+  endtask
+
+  //----------------------------------------------------------------------------------------------
+  initial begin
+    step();
+    if (test_name != "credits") start();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "credits": test_credits();
+      "resets": test_resets();
+      "ring": test_ring();
+      "errors": test_errors();
+      "dr_cases": test_dr_cases();
+      "priority": test_priority();
+      "dequeue": test_dequeue();
+      "multicast": test_multicast();
+      "handlers": test_handlers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    step(20);
+    if (errors_seen == 0) begin
+      $display("test %s: %0d cycles", test_name, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s", first_error);
+    end
+    $finish;
+  end
+
+endmodule
