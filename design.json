@@ -67,7 +67,8 @@
       "+test=dr_cases",
       "+test=priority",
       "+test=dequeue",
-      "+test=multicast"
+      "+test=multicast",
+      "+test=handlers"
     ],
     "timescale": "1ns/1ps"
   },
