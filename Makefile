@@ -17,7 +17,7 @@ export FLOW_HOME FLOW_THREADS BLOCK_SETUP RTL_FILES
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 FLOW_LIBRARY := flow/lib/util.tcl $(BLOCK_SETUP)
 
-.PHONY: all ci kit synth floorplan place cts congestion images ci-flow test-grade test-floorplan-check clean-flow FORCE
+.PHONY: all ci kit synth floorplan place cts congestion images ci-flow test-grade test-sdc test-floorplan-check clean-flow FORCE
 all: place
 
 # CI: each part adds its own prerequisite to ci, here and in mk/*.mk
@@ -110,7 +110,7 @@ images: $(REPORTS)/2_floorplan.png $(REPORTS)/3_place.png
 
 # Continuous integration: the flow to placement with its own checks, the early
 # sign-off on the placed database, and the negative cases of the own checks
-ci-flow: place test-grade test-floorplan-check
+ci-flow: place test-grade test-floorplan-check test-sdc
 	$(call run_logged,ci_place_checks,$(OPENROAD) flow/lib/ci_checks.tcl)
 	$(OPENROAD) checks/floorplan_check.tcl > $(LOGS)/floorplan_check.log 2>&1 || { cat $(LOGS)/floorplan_check.log; exit 1; }
 	@grep "^floorplan_check:" $(LOGS)/floorplan_check.log
@@ -123,6 +123,18 @@ test-grade: $(KIT)/grade.txt
 	    echo "test-grade: FAILED, a looser grade was accepted"; exit 1; fi
 	@grep -q "REFUSED" $(LOGS)/test_grade.log || { cat $(LOGS)/test_grade.log; echo "test-grade: FAILED, no refusal seen"; exit 1; }
 	@echo "test-grade: looser grade refused: $$(grep REFUSED $(LOGS)/test_grade.log)"
+
+# Both modes' constraints read without a warning, and a name that matches
+# nothing fails the read
+test-sdc: $(BUILD)/3_place.odb
+	@mkdir -p $(LOGS)
+	@for sdc in constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc; do \
+	    SDC_FILE=$$sdc $(OPENROAD) flow/lib/sdc_check.tcl > $(LOGS)/test_sdc.log 2>&1 || { tail -20 $(LOGS)/test_sdc.log; exit 1; }; \
+	    grep "^sdc_check:" $(LOGS)/test_sdc.log; done
+	@if SDC_FILE=tests/cases/rtt_unmatched.sdc $(OPENROAD) flow/lib/sdc_check.tcl > $(LOGS)/test_sdc_unmatched.log 2>&1; then \
+	    echo "test-sdc: FAILED, an unmatched name was accepted"; exit 1; fi
+	@grep -q "gave 1 warnings" $(LOGS)/test_sdc_unmatched.log || { tail -20 $(LOGS)/test_sdc_unmatched.log; echo "test-sdc: FAILED for another reason"; exit 1; }
+	@echo "test-sdc: unmatched name rejected"
 
 # The floorplan check must fail on a pin table that puts links on the wrong edges
 test-floorplan-check: $(BUILD)/3_place.odb

@@ -135,6 +135,19 @@ foreach path $kit_libs {
     puts -nonewline $channel [join $lines \n]
     close $channel
     puts "grade_setup: $name: $lowered limits lowered"
+
+    # The SRAMs have a typical view only: each corner of a timing session
+    # gets a copy under a library name of its own
+    set cell [file rootname $name]
+    if {$cell in $grade(sram_cells)} {
+        foreach corner {SS TT FF} {
+            set channel [open $option(-out)/lib/${cell}_$corner.lib w]
+            puts $channel "/* Run-time copy of the kit's $name for the $corner corner: max_transition lowered to $grade(data_transition_ps) ps */"
+            regsub {library\s*\(\s*[A-Za-z0-9_]+\s*\)} [join $lines \n] "library(${cell}_$corner)" renamed
+            puts -nonewline $channel $renamed
+            close $channel
+        }
+    }
 }
 
 # Derates, sourced by the SDC of every mode

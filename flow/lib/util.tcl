@@ -1,7 +1,6 @@
 # Flow library: kit loading, constraints, databases and reports
 
 proc flow_read_kit {corner_names} {
-    global kit_dir
     foreach lef [kit_lefs] {
         read_lef $lef
     }
@@ -29,9 +28,13 @@ proc flow_read_db {path} {
 }
 
 # A constraint that matches nothing is an error here, not a warning. The flow
-# leaves scan_en and test_mode free (see the SDC).
-proc flow_read_sdc {path} {
-    set ::env(FLOW_SCAN_FREE) 1
+# leaves scan_en and test_mode free (see the SDC), unless told otherwise.
+proc flow_read_sdc {path {scan_free 1}} {
+    if {$scan_free} {
+        set ::env(FLOW_SCAN_FREE) 1
+    } else {
+        unset -nocomplain ::env(FLOW_SCAN_FREE)
+    }
     tee -variable captured -quiet "read_sdc $path"
     puts $captured
     set warnings [regexp -all -line {^\[WARNING STA-[0-9]+\].*$} $captured]

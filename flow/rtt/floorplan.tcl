@@ -104,6 +104,7 @@ if {$band_top - $core_bottom < 2 * $descriptor_height + 2 * $macro_halo} {
     error "floorplan: no band below the stacks for the descriptors, make the outline taller"
 }
 set descriptor_y [snap [expr {($core_bottom + $band_top) / 2 - $descriptor_height}] $macro_pitch_y]
+set descriptor_y [expr {max($descriptor_y, [snap [expr {$core_bottom + $macro_halo}] $macro_pitch_y 0.0 up])}]
 foreach inst $descriptors {
     place_fixed $inst $west_outer_x $descriptor_y MY
     set descriptor_y [expr {$descriptor_y + $descriptor_height}]
@@ -115,7 +116,7 @@ tapcell -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo \
     -row_min_width 14.04
 
-# Pins by interface and edge; placed at random in their regions here, and
-# again by wire length once the cells have places
+# Pins by interface and edge, placed here before the cells have places and
+# again by wire length after global placement
 source flow/rtt/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks

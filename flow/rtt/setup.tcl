@@ -26,7 +26,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set site asap7sc7p5t
 
-# Routing layers: signals stay below M8, which carries power only with M9
+# Routing layers: signals on M1 to M7, M8 and M9 for power only
 set signal_layers M1-M7
 set min_signal_layer M2
 set max_signal_layer M7
@@ -49,7 +49,8 @@ proc kit_lefs {} {
     foreach flavor $flavors {
         lappend lefs $kit_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
     }
-    if {[regexp {_(R)$} $tap_cell -> flavor] && $flavor ni $flavors} {
+    # The tap cell may come from another flavour's library
+    if {[regexp {_([A-Z]+)$} $tap_cell -> flavor] && $flavor ni $flavors} {
         lappend lefs $kit_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
     }
     foreach cell $sram_cells {
@@ -68,7 +69,7 @@ proc grade_libs {corner {flavors ""}} {
         }
     }
     foreach cell $sram_cells {
-        lappend libs $grade_dir/lib/$cell.lib
+        lappend libs $grade_dir/lib/${cell}_$corner.lib
     }
     return $libs
 }
