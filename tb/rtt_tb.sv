@@ -997,6 +997,15 @@ module rtt_tb;
       expect_table(TABLE_CODE, 7, "ring, read after a write that freed the read buffer");
     end
 
+    // a read of another entry finds the buffer holding someone else's data: it starts afresh
+    begin
+      logic [27:0] ignored;
+      u_ring.access(OPERATION_READ, TABLE_CODE, 10, '0, ignored, 0, 1);
+      repeat (14) @(negedge ring_clk);
+      expect_table(TABLE_CODE, 11, "ring, read of another entry while one is buffered");
+      expect_table(TABLE_CODE, 10, "ring, buffered entry read again");
+    end
+
     // while the stage holds read data, words for that entry that are not addressed here pass unchanged
     begin
       logic [27:0] ignored;
@@ -1081,6 +1090,21 @@ module rtt_tb;
     wait_quiet("errors, overflow");
     expect_table(TABLE_STATE, 7, "errors, count held at -128");
     expect_errors("errors, count overflow");
+    // while handler 7 sits at -128, counted arrivals for other handlers on both lanes set nothing
+    clear_errors();
+    for (int h = 20; h < 24; h++) begin
+      route(h, TO_RAMP);
+      program_handler(h, 2, 1);
+    end
+    for (int i = 0; i < 80; i++) send(i % 5, make(i % 5, COUNT_ONLY, 20 + i % 4));
+    wait_quiet("errors, arrivals beside a saturated handler");
+    expect_errors("errors, arrivals beside a saturated handler");
+    u_core.manual_done.push_back(7);
+    wait_quiet("errors, re-arm of a saturated handler");
+    expect_table(TABLE_STATE, 7, "errors, re-arm at -128");
+    for (int i = 0; i < 2; i++) send(1, make(1, COUNT_ONLY, 7));
+    wait_quiet("errors, overflow again");
+
     // partial clear keeps the other bits
     u_core.manual_done.push_back(5);
     step(10);
@@ -1271,19 +1295,24 @@ module rtt_tb;
                        level_of[order[i]], order[i - 1], level_of[order[i - 1]]));
     check_rotation(held);
 
-    // a handler that becomes ready among three busy ones at its level waits less than HANDLERS nominations
-    for (int h = 50; h < 54; h++) program_handler(h, 1, 2);
-    for (int i = 0; i < 200; i++) send(i % 4, make(i % 4, COUNT_ONLY, 50 + i % 3));
-    step(60);
-    late_mark = u_core.transfers;
-    send(INJECTION, make(4, COUNT_ONLY, 53));
-    wait_quiet("priority fairness");
-    late_position = -1;
-    for (int i = int'(late_mark); i < u_core.task_log.size(); i++)
-      if (u_core.task_log[i] == 53 && late_position < 0) late_position = i - int'(late_mark);
-    if (model.tasks[53] != 1) fail("priority: handler 53 was not dispatched once");
-    else if (late_position > HANDLERS - 1 + 16)
-      fail($sformatf("priority: handler 53 waited %0d nominations within its level", late_position));
+    // a handler that becomes ready among twelve busy ones at its level waits less than HANDLERS nominations,
+    // once above them and once below them in index
+    for (int victim = 60; victim >= 40; victim -= 20) begin
+      for (int h = 48; h < 61; h++) program_handler(h, 1, 2);
+      for (int h = 40; h < 42; h++) program_handler(h, 1, 2);
+      for (int i = 0; i < 800; i++) send(i % 4, make(i % 4, COUNT_ONLY, 48 + i % 12));
+      step(150);
+      late_mark = u_core.transfers;
+      send(INJECTION, make(4, COUNT_ONLY, victim));
+      wait_quiet("priority fairness");
+      late_position = -1;
+      for (int i = int'(late_mark); i < u_core.task_log.size(); i++)
+        if (u_core.task_log[i] == victim && late_position < 0) late_position = i - int'(late_mark);
+      $display("priority: handler %0d waited %0d nominations beside twelve busy handlers", victim, late_position);
+      if (late_position < 0) fail($sformatf("priority: handler %0d was not dispatched", victim));
+      else if (late_position > HANDLERS - 1 + 12)
+        fail($sformatf("priority: handler %0d waited %0d nominations within its level", victim, late_position));
+    end
     settle_and_check("priority end");
   endtask
 
