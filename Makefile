@@ -94,19 +94,19 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.hash
 
 cts: $(BUILD)/4_cts.odb
 
-# Congestion at placement, from a global route that is not kept
-$(REPORTS)/3_place_congestion.log: $(BUILD)/3_place.odb flow/lib/congestion.tcl
-	$(call run_logged,3_place_congestion,$(OPENROAD) flow/lib/congestion.tcl)
-	@sed -n '/GRT-0096/,/^Total/p' $(LOGS)/3_place_congestion.log | tee $@
+# Congestion after the clock trees, from a global route that is not kept
+$(REPORTS)/4_cts_congestion.log: $(BUILD)/4_cts.odb flow/lib/congestion.tcl
+	$(call run_logged,4_cts_congestion,$(OPENROAD) flow/lib/congestion.tcl)
+	@sed -n '/GRT-0096/,/^Total/p' $(LOGS)/4_cts_congestion.log | tee $@
 
-congestion: $(REPORTS)/3_place_congestion.log
+congestion: $(REPORTS)/4_cts_congestion.log
 
 # Layout pictures
 $(REPORTS)/%.png: $(BUILD)/%.odb flow/lib/image.tcl flow/lib/image.py
 	IMAGE_DB=$< IMAGE_BOXES=$(REPORTS)/$*.boxes $(OPENROAD) flow/lib/image.tcl > $(LOGS)/image_$*.log 2>&1
 	$(PYTHON_EXE) flow/lib/image.py $(REPORTS)/$*.boxes $@
 
-images: $(REPORTS)/2_floorplan.png $(REPORTS)/3_place.png
+images: $(REPORTS)/2_floorplan.png $(REPORTS)/3_place.png $(REPORTS)/4_cts.png
 
 # Continuous integration: the flow to placement with its own checks, the early
 # sign-off on the placed database, and the negative cases of the own checks

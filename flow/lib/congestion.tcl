@@ -1,10 +1,12 @@
-# Global routing of the placed database for its congestion report; nothing is saved
+# Global routing of the clock stage's database for its congestion report;
+# nothing is saved. Before the tree, the 3,000-sink clock net stalls the router.
 source $::env(BLOCK_SETUP)
 source flow/lib/util.tcl
 flow_stage_begin congestion
 flow_read_kit SS
-flow_read_db $build_dir/3_place.odb
+flow_read_db $build_dir/4_cts.odb
 flow_read_sdc $sdc_func
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
+source $grade_dir/clock_layers.tcl
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.3
-global_route -allow_congestion -congestion_report_file $build_dir/reports/3_place_congestion.rpt
+global_route -allow_congestion -congestion_report_file $build_dir/reports/4_cts_congestion.rpt
