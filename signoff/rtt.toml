@@ -26,7 +26,7 @@ sdc = ["constraints/rtt_shift.sdc"]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
