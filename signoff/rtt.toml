@@ -30,3 +30,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req", "u_ring.ack", "u_ring.alive"]
+reason = "handshake levels and the fabric's out-of-reset flag, each through an rtt_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_write", "u_ring.held_table", "u_ring.held_index", "u_ring.held_data"]
+reason = "the held command is stable while req is high and is captured on the synchronised req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cross_read_data"]
+reason = "read data is stable while ack is high and is taken on the synchronised ack"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync.meta", "u_reset_sync.stable"]
+reason = "fabric reset asserted asynchronously, released through rtt_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.meta", "u_ring_reset_sync.stable", "u_ring_reset_to_clk_sync.meta", "u_ring_reset_to_clk_sync.stable"]
+reason = "ring reset asserted asynchronously, released through rtt_reset_sync in each clock"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "test_mode bypasses the reset synchronisers in shift, so the tester drives both resets directly and holds them inactive while shifting"
