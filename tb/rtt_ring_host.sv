@@ -16,6 +16,7 @@ module rtt_ring_host
     longint      cycle;
     logic [63:0] word;
     bit          addressed;
+    bit          refused;
   } flight_t;
 
   // controls
@@ -26,6 +27,7 @@ module rtt_ring_host
   longint fabric_down_at = NEVER;
   longint fabric_up_at = NEVER;
   bit          probe_pending = 0;
+  bit          probe_refused = 0;
   logic [63:0] probe_word = '0;
 
   // request from the test
@@ -146,7 +148,11 @@ module rtt_ring_host
     end
     if (expected_valid && expected.addressed) command_out = 0;
     if (checking && expected_valid && ring_out_valid === 1'b1) begin
-      if (!expected.addressed) begin
+      if (expected.refused) begin
+        if (ring_out_data !== (expected.word | (64'd1 << 45)))
+          fail($sformatf("ring command %016h sent while another was in flight came back as %016h, expected busy",
+                         expected.word, ring_out_data));
+      end else if (!expected.addressed) begin
         words_passed++;
         if (ring_out_data !== passing(expected.word))
           fail($sformatf("ring word %016h came out as %016h, expected %016h", expected.word, ring_out_data,
@@ -208,20 +214,21 @@ module rtt_ring_host
       probe_pending = 0;
       ring_in_valid <= 1;
       ring_in_data <= probe_word;
-      if (!in_reset) flight.push_back('{cycle, probe_word, 0});
+      if (!in_reset) flight.push_back('{cycle, probe_word, 0, probe_refused});
+      probe_refused = 0;
     end else if (!in_reset && request_pending && !command_out && cycle >= next_try) begin
       first_pass = passes == 0;
       passes++;
       ring_in_valid <= 1;
       ring_in_data <= request_word;
-      flight.push_back('{cycle, request_word, 1});
+      flight.push_back('{cycle, request_word, 1, 0});
       command_out = 1;
     end else if (!in_reset && $urandom_range(99) < filler_percent) begin
       logic [63:0] word;
       word = random_filler();
       ring_in_valid <= 1;
       ring_in_data <= word;
-      flight.push_back('{cycle, word, 0});
+      flight.push_back('{cycle, word, 0, 0});
     end
   end
 

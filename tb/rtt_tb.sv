@@ -997,6 +997,30 @@ module rtt_tb;
       expect_table(TABLE_CODE, 7, "ring, read after a write that freed the read buffer");
     end
 
+    // a second command right behind one that the stage takes goes out busy and leaves its entry alone
+    for (int k = 0; k < 4; k++) begin
+      logic [63:0] second;
+      logic [27:0] ignored;
+      int          operation;
+      operation = k % 2 == 0 ? OPERATION_WRITE : OPERATION_READ;
+      second = u_ring.command(operation, TABLE_CODE, 21 + k, 28'hbad_cafe, 0);
+      fork
+        begin
+          if (operation == OPERATION_WRITE) ring_write(TABLE_CODE, 20 + k, 28'($urandom()));
+          else ring_read(TABLE_CODE, 20 + k, ignored);
+        end
+        begin
+          wait (u_ring.command_out);
+          #1.0;
+          u_ring.probe_word = second;
+          u_ring.probe_refused = 1;
+          u_ring.probe_pending = 1;
+        end
+      join
+      expect_table(TABLE_CODE, 20 + k, "ring, command followed by another");
+      expect_table(TABLE_CODE, 21 + k, "ring, command refused behind another");
+    end
+
     // a read of another entry finds the buffer holding someone else's data: it starts afresh
     begin
       logic [27:0] ignored;
@@ -1448,13 +1472,22 @@ module rtt_tb;
       wait_quiet("handlers, other half re-armed");
     end
 
-    // every count goes down to -128 and holds there
-    for (int i = 0; i < 64 * 130; i++) send(i % 5, make(i % 5, COUNT_ONLY, i % 64));
-    wait_quiet("handlers, saturation");
-    expect_states(0, 63, "handlers, saturated");
-    expect_errors("handlers, count overflow");
-    clear_errors();
-    for (int h = 0; h < 64; h++) ring_write(TABLE_FAN_IN, h, 28'(1 + h % 3));
+    // half the handlers sit at -128 while the other half count on both lanes, then all of them hold at -128
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int i = 0; i < 129; i++)
+        for (int h = 0; h < 64; h++) if (parity_of(h) == phase) send((h + i) % 5, make((h + i) % 5, COUNT_ONLY, h));
+      wait_quiet("handlers, half at -128");
+      for (int i = 0; i < 4; i++)
+        for (int h = 0; h < 64; h++) if (parity_of(h) != phase) send((h + i) % 5, make((h + i) % 5, COUNT_ONLY, h));
+      wait_quiet("handlers, counting beside -128");
+      expect_errors("handlers, counting beside handlers at -128");
+      for (int h = 0; h < 64; h++) if (parity_of(h) == phase) send(h % 5, make(h % 5, COUNT_ONLY, h));
+      wait_quiet("handlers, saturation");
+      for (int h = 0; h < 64; h++) if (parity_of(h) == phase) expect_table(TABLE_STATE, h, "handlers, saturated");
+      expect_errors("handlers, count overflow");
+      clear_errors();
+      for (int h = 0; h < 64; h++) ring_write(TABLE_FAN_IN, h, 28'(1 + h % 3));
+    end
     expect_states(0, 63, "handlers, armed again");
 
     // queues at several pointer positions; neighbours in index hold different counts
