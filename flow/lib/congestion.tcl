@@ -9,4 +9,4 @@ flow_read_sdc $sdc_func
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 source $grade_dir/clock_layers.tcl
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.3
-global_route -allow_congestion -congestion_report_file $build_dir/reports/4_cts_congestion.rpt
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/reports/4_cts_congestion.rpt

@@ -15,16 +15,24 @@ proc flow_read_kit {corner_names} {
 }
 
 proc flow_read_netlist {path} {
-    global design kit_dir
+    global design
     read_verilog $path
     link_design $design
-    source $kit_dir/setRC.tcl
+    flow_set_rc
 }
 
 proc flow_read_db {path} {
-    global kit_dir
     read_db $path
+    flow_set_rc
+}
+
+# The kit gives M8 and M9 no resistance, which stops the grid's drop
+# analysis: the extraction rules' figures stand in
+proc flow_set_rc {} {
+    global kit_dir
     source $kit_dir/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 # A constraint that matches nothing is an error here, not a warning. The flow
