@@ -43,8 +43,9 @@ protocol model (``make model``, with the faulty variants of
        A result of zero or below readies the handler again and keeps it
        locked, so each re-arm consumes one round. Fan-in 0 to 127, 8-bit
        two's complement count, overflow below -128 flagged.
-     - bench ``dr_cases`` (200 wavelets to a fan-in-1 handler give 200 tasks;
-       fan-in 4 with producers two rounds ahead); pipeline model
+     - bench ``dr_cases`` (200 wavelets to a fan-in-1 handler, in two streams
+       of 100 at one per cycle so the early arrivals stay within 128, give
+       200 tasks; fan-in 4 with producers two rounds ahead); pipeline model
    * - DR-3
      - medium
      - With dequeue first at the bank, the core reads 16 operands from bank 3
@@ -121,8 +122,8 @@ protocol model (``make model``, with the faulty variants of
        arrival path.
      - ``HANDLERS`` is 32, 48 or 64, checked at elaboration. The depth is 64,
        or 128 with 32 handlers.
-     - elaboration with ``HANDLERS`` = 40, seen to fail; bench runs at the
-       chosen value
+     - ``make check-handlers`` in CI (32, 48 and 64 elaborate, 40 is
+       refused); bench runs at the chosen value
    * - DR-9
      - high
      - Facing banks across a 14 um channel. The kit's 2 um macro row halo
@@ -143,7 +144,8 @@ protocol model (``make model``, with the faulty variants of
        9% OCV and aging margin (about 22 ps on a read).
      - One instance derate on the SRAMs that carries both: late 1.20
        (1.09 x 1.10) and early 0.90, at SS.
-     - ``signoff`` SDC check; grade check reading the derates from the SDC
+     - the ``sdc`` check of ``signoff run --early`` in CI, which reads the
+       instance derates of both macros from the constraints as timed
 
 The review also recomputed these budgets and found no fault:
 
