@@ -1,4 +1,4 @@
-# rtt: grade, synthesis, floorplan and placement
+# rtt: grade of the kit, synthesis, floorplan, placement and clock trees
 
 DESIGN := rtt
 BUILD := build/$(DESIGN)
