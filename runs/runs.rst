@@ -1,0 +1,32 @@
+=============
+Runs of rtt
+=============
+
+One row for each run that reached a stage worth recording. Timing is at SS
+(0.63 V, 100 C) with the grade's derates (late cell 1.09, early 0.95, nets
+5%, SRAM instances 1.20 and 0.90) and 30 ps of setup uncertainty, before the
+clock tree with ideal clocks, after it with propagated clocks. Hold is the
+worst hold slack at SS. Area is the standard-cell and macro area that
+OpenROAD reports, over the core. The commit is the one whose RTL and flow
+the run used.
+
+==================  ========  ==============  ========  =========  ========  ========  =====  =================
+Run                 Commit    Stage reached   WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2, util)
+==================  ========  ==============  ========  =========  ========  ========  =====  =================
+synth-1             c64ac95   synthesis       n/a       n/a        n/a       n/a       n/a    10,774 (cells and macros)
+place-1             c64ac95   placement       -1,866    -206,699   +9.1      n/a       n/a    12,072 (63%)
+place-2             ca43fbc   placement       -274      n/a        n/a       n/a       n/a    n/a
+place-3             0bdeabc   placement       -40.7     -1,371     n/a       n/a       n/a    n/a
+place-4             cf2f5d6   placement       -3.7      -8.6       +9.1      n/a       n/a    12,050 (62%)
+cts-1               28e9ce9   clock tree      0.0       0.0        +14.5     n/a       n/a    12,927 (66%)
+grt-1               28e9ce9   global route    n/a       n/a        n/a       816       n/a    n/a
+grt-A               28e9ce9   global route    n/a       n/a        n/a       70        n/a    n/a
+grt-2               28e9ce9   global route    n/a       n/a        n/a       0         n/a    n/a
+==================  ========  ==============  ========  =========  ========  ========  =====  =================
+
+Records:
+
+- ``synth-1.rst``: the first synthesis and the choice of ``HANDLERS``
+- ``place-timing.rst``: placement runs 1 to 4, the long paths and the RTL
+  changes that closed them
+- ``grt-congestion.rst``: global routing over the bank stacks
