@@ -1,5 +1,6 @@
 # Global routing of the clock stage's database for its congestion report;
-# nothing is saved. Before the tree, the 3,000-sink clock net stalls the router.
+# nothing is saved. Cleaning up the overflow fully took over half an hour, so
+# two rip-up rounds show where it is.
 source $::env(BLOCK_SETUP)
 source flow/lib/util.tcl
 flow_stage_begin congestion
@@ -9,4 +10,4 @@ flow_read_sdc $sdc_func
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 source $grade_dir/clock_layers.tcl
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.3
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/reports/4_cts_congestion.rpt
+global_route -allow_congestion -verbose -congestion_iterations 2 -congestion_report_file $build_dir/reports/4_cts_congestion.rpt
