@@ -415,6 +415,17 @@ ready handler at a lower level waits while a higher level has ready
 handlers. Within one level no ready handler waits for more than
 ``HANDLERS`` - 1 nominations.
 
+Each level keeps its own round-robin position, which is the handler it
+nominated last. Its next nomination is the first ready handler of the level
+with an index above that position, wrapping round to handler 0 past the
+highest. Nominations at other levels leave the position alone. ``rst_n``
+resets every position so that the search starts at handler 0. Of the
+handlers of one level that are ready together when the level is first served
+after the reset, the lowest-numbered is therefore issued first. For example,
+if level 2 last nominated handler 30, and handlers 5 and 60 of level 2 are
+ready together, handler 60 is issued before handler 5. After ``rst_n``,
+handler 5 goes first.
+
 The dispatch unit reads the code entry and base address of the nominated
 handler and offers the task on the task link.
 
