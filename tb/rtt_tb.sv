@@ -1337,7 +1337,99 @@ module rtt_tb;
       else if (late_position > HANDLERS - 1 + 12)
         fail($sformatf("priority: handler %0d waited %0d nominations within its level", victim, late_position));
     end
+
+    // each level's round-robin position, once with fillers at level 0 and once at level 3
+    for (int filler_level = 0; filler_level <= 3; filler_level += 3) check_positions(filler_level);
     settle_and_check("priority end");
+  endtask
+
+  // Every level except the fillers' one first nominates its middle handler 30 + level alone. Its low handler (the
+  // level) and high handler (60 + level) then go ready together behind a held dispatch, and the high one must go
+  // first. After rst_n in mid-traffic, with every position between the two, the low one must go first.
+  task automatic check_positions(int filler_level);
+    for (int level = 0; level < 4; level++) begin
+      if (level == filler_level) continue;
+      program_handler(level, 1, level);
+      program_handler(30 + level, 1, level);
+      program_handler(60 + level, 1, level);
+      send(INJECTION, make(4, COUNT_ONLY, 30 + level));
+    end
+    wait_quiet("priority, middle handlers");
+    release_pairs(filler_level);
+    for (int level = 0; level < 4; level++)
+      if (level != filler_level)
+        expect_first(60 + level, level, $sformatf("level %0d last nominated handler %0d", level, 30 + level));
+
+    // traffic at every level on handlers 40 to 55, and rst_n while it runs
+    for (int h = 40; h < 56; h++) program_handler(h, 1, h % 4);
+    for (int i = 0; i < 100; i++)
+      for (int p = 0; p < INPUTS; p++) send(p, make(p, COUNT_ONLY, $urandom_range(40, 55)));
+    step(120);
+    if (queued() == 0) fail("priority: the traffic ended before the fabric reset");
+    fabric_reset_in_traffic();
+    wait_quiet("priority, after the fabric reset");
+
+    for (int h = 0; h < 64; h++) route(h, TO_RAMP);
+    for (int level = 0; level < 4; level++) begin
+      if (level == filler_level) continue;
+      program_handler(level, 1, level);
+      program_handler(60 + level, 1, level);
+    end
+    release_pairs(filler_level);
+    for (int level = 0; level < 4; level++)
+      if (level != filler_level) expect_first(level, 60 + level, $sformatf("level %0d served first after rst_n", level));
+  endtask
+
+  // sixteen fillers hold the dispatch, the pairs go ready behind them, and the tasks after the release are kept
+  task automatic release_pairs(int filler_level);
+    longint mark;
+    u_core.ready_mode = u_core.READY_LOW;
+    for (int h = 8; h < 24; h++) program_handler(h, 1, filler_level);
+    for (int h = 8; h < 24; h++) send(INJECTION, make(4, COUNT_ONLY, h));
+    step(80);
+    for (int level = 0; level < 4; level++) begin
+      if (level == filler_level) continue;
+      send(INJECTION, make(4, COUNT_ONLY, level));
+      send(INJECTION, make(4, COUNT_ONLY, 60 + level));
+    end
+    step(40);
+    for (int level = 0; level < 4; level++) begin
+      if (level == filler_level) continue;
+      expect_table(TABLE_STATE, level, "priority, low handler ready behind the held dispatch");
+      expect_table(TABLE_STATE, 60 + level, "priority, high handler ready behind the held dispatch");
+    end
+    mark = u_core.transfers;
+    u_core.ready_mode = u_core.READY_ALWAYS;
+    wait_quiet("priority, pairs released");
+    order.delete();
+    for (int i = int'(mark); i < u_core.task_log.size(); i++) order.push_back(u_core.task_log[i]);
+  endtask
+
+  function automatic void expect_first(int first, int second, string where);
+    int first_at = -1;
+    int second_at = -1;
+    foreach (order[i]) begin
+      if (order[i] == first && first_at < 0) first_at = i;
+      if (order[i] == second && second_at < 0) second_at = i;
+    end
+    if (first_at < 0 || second_at < 0 || first_at > second_at)
+      fail($sformatf("priority: %s, handler %0d was task %0d and handler %0d task %0d of those released, expected %0d first",
+                     where, first, first_at, second, second_at, first));
+  endfunction
+
+  // rst_n with traffic in flight; the neighbours drop what they still had to send
+  task automatic fabric_reset_in_traffic();
+    fabric_reset_assert();
+    set_garbage(1);
+    u_north.send_queue.delete();
+    u_south.send_queue.delete();
+    u_east.send_queue.delete();
+    u_west.send_queue.delete();
+    step(30);
+    set_garbage(0);
+    step();
+    fabric_reset_release();
+    check_initial_credits();
   endtask
 
   // inside each level the order is one round-robin pass: ascending, starting anywhere
