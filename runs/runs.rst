@@ -18,6 +18,7 @@ place-1             c64ac95   placement       -1,866    -206,699   +9.1      n/a
 place-2             ca43fbc   placement       -274      n/a        n/a       n/a       n/a    n/a
 place-3             0bdeabc   placement       -40.7     -1,371     n/a       n/a       n/a    n/a
 place-4             cf2f5d6   placement       -3.7      -8.6       +9.1      n/a       n/a    12,050 (62%)
+ci-1                12dd55b   placement       -3.7      -8.6       +9.1      n/a       n/a    12,050 (62%)
 cts-1               28e9ce9   clock tree      0.0       0.0        +14.5     n/a       n/a    12,927 (66%)
 grt-1               28e9ce9   global route    n/a       n/a        n/a       816       n/a    n/a
 grt-A               28e9ce9   global route    n/a       n/a        n/a       70        n/a    n/a
