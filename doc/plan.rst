@@ -585,8 +585,17 @@ Size and speed
 
 ``HANDLERS`` is 64 as planned. It may be 32, 48 or 64, and the value is
 chosen at first synthesis as the one whose cell count is nearest 50,000. The
-cell count at 64 handlers comes from the first synthesis run and is recorded
-with that run. Until then the area table above rests on the plan's estimate.
+first synthesis at 64 handlers (run ``synth-1``) gave 34,151 standard cells
+and 18 macros, 10,774 um2 in all. Fewer handlers only shrink the counter
+table, the route table and the queue pointers, so 64 is the value nearest
+50,000, and it stays. The plan's estimate was high because each handler
+holds only about 20 flops of state, against 7,103 flops in the block.
+
+With the cell area known, the core at 56% is smaller than the plan's
+estimate: the synthesized cells and macros (10,911 um2 in run ``ci-1``, at
+the LEF sizes) fill 56.0% of a 104.06 x 187.38 um core. Scan adds 4.7% of
+cell area, and taps, the clock tree and timing repair bring the placed
+utilization to 62%. The outline is fixed at RTL freeze.
 
 The block sustains one wavelet per cycle on every router port, two arrivals
 per cycle to different banks and one dispatch per cycle, with a 4-cycle hop
