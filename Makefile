@@ -73,7 +73,7 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 floorplan: $(BUILD)/2_floorplan.odb
 
 # Placement
-PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/lib/place.tcl $(FLOW_LIBRARY) flow/$(DESIGN)/pins.tcl \
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/lib/place.tcl flow/lib/scan_stitch.tcl $(FLOW_LIBRARY) flow/$(DESIGN)/pins.tcl \
 	constraints/*.sdc constraints/*.tcl
 $(STAMPS)/place.hash: FORCE | $(BUILD)/2_floorplan.odb
 	$(call stamp,$(PLACE_INPUTS))

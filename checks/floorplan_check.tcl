@@ -282,10 +282,19 @@ if {$stitched == 0} {
 } else {
     set chain_ports {}
     foreach bterm [$block getBTerms] {
-        if {[string match scan_in* [$bterm getName]] || [$bterm getName] eq "ring_scan_in"} {
-            set net [$bterm getNet]
+        if {![string match scan_in* [$bterm getName]] && [$bterm getName] ne "ring_scan_in"} continue
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
             foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI"} { lappend chain_ports [$bterm getName] }
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    lappend chain_ports [$bterm getName]
+                } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                }
             }
         }
     }

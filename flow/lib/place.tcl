@@ -1,4 +1,5 @@
-# Placement stage: global placement, pins, timing-driven placement, repair, legalisation
+# Placement stage: global placement, pins, scan chains, timing-driven placement,
+# repair, legalisation
 source $::env(BLOCK_SETUP)
 source flow/lib/util.tcl
 flow_stage_begin place
@@ -9,14 +10,17 @@ flow_read_sdc $sdc_func
 set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
-# Port buffers replace the buffers that mapping left behind
-remove_buffers
-buffer_ports -inputs -outputs
-
 # Pins follow the cells that they feed, inside their regions
+remove_buffers
 global_placement -skip_io -density $place_density
 source flow/rtt/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# Scan chains in the order of the flops' first places
+source flow/lib/scan_stitch.tcl
+
+# Port buffers, the scan inputs' too now that they have loads
+buffer_ports -inputs -outputs
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
