@@ -18,7 +18,9 @@ set ::clock_tree_built 1
 flow_read_sdc $sdc_func
 repair_clock_nets
 estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin 10 -hold_margin 15 -max_utilization 75
+# A 5 ps hold margin beside the 10 ps of uncertainty: with 15 ps the stitched
+# chains took 6,794 hold buffers, with 5 ps 2,784
+repair_timing -setup -hold -setup_margin 10 -hold_margin 5 -max_utilization 75
 detailed_placement
 check_placement -verbose
 global_connect
