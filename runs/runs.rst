@@ -19,10 +19,13 @@ place-2             ca43fbc   placement       -274      n/a        n/a       n/a
 place-3             0bdeabc   placement       -40.7     -1,371     n/a       n/a       n/a    n/a
 place-4             cf2f5d6   placement       -3.7      -8.6       +9.1      n/a       n/a    12,050 (62%)
 ci-1                12dd55b   placement       -3.7      -8.6       +9.1      n/a       n/a    12,050 (62%)
+ci-2                bd5ccf8   placement       0.0       0.0        +9.3      n/a       n/a    12,071 (62%)
 cts-1               28e9ce9   clock tree      0.0       0.0        +14.5     n/a       n/a    12,927 (66%)
 grt-1               28e9ce9   global route    n/a       n/a        n/a       816       n/a    n/a
 grt-A               28e9ce9   global route    n/a       n/a        n/a       70        n/a    n/a
 grt-2               28e9ce9   global route    n/a       n/a        n/a       0         n/a    n/a
+cts-2               bd5ccf8   clock tree      0.0       0.0        +4.5      n/a       n/a    13,010 (67%)
+grt-3               28e9ce9   global route    -10.9     -657       +14.5     0         n/a    13,045 (67%)
 ==================  ========  ==============  ========  =========  ========  ========  =====  =================
 
 Records:
@@ -31,3 +34,10 @@ Records:
 - ``place-timing.rst``: placement runs 1 to 4, the long paths and the RTL
   changes that closed them
 - ``grt-congestion.rst``: global routing over the bank stacks
+
+``ci-1`` and ``ci-2`` are the CI command run on a clean clone of their
+commit, with four threads for the flow and four for sign-off. ``ci-2`` is the
+first with the scan chains stitched in placement. ``cts-2`` used a 5 ps hold
+margin, which took 2,784 hold buffers where 15 ps took 6,794. ``grt-3`` is
+the routing stage's global route, with the settings of ``grt-2``, on the
+database of ``cts-1``, timed with global-route parasitics.

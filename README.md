@@ -12,37 +12,37 @@ flat level in ASAP7 at 1.0 GHz, built for a ten-year service grade.
 
 ![Placed layout](runs/rtt_place.png)
 
-The picture is the placed trial netlist (run `ci-1`): four stacks of four
+The picture is the placed trial netlist (run `ci-2`): four stacks of four
 banks, the two descriptor memories at the bottom left, the router and
 trigger logic in the central strip, and the bank-side logic in the two
 channels. Flops are red and other cells blue.
 
 ## Targets and results
 
-Figures come from commit `12dd55b`, through run `ci-1` (the CI command on a
+Figures come from commit `bd5ccf8`, through run `ci-2` (the CI command on a
 clean clone of that commit) unless the table names another run of
 `runs/runs.rst`. Timing is at SS (0.63 V, 100 C) with the grade's derates:
 late cell 1.09, early 0.95, nets 5%, the SRAM instances 1.20 and 0.90.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 1.0 GHz, SS, OCV, aging, 30 ps uncertainty | WNS >= 0 at sign-off; -50 ps for the placed trial netlist | -3.7 ps placed (TNS -8.6 ps); 0.0 ps after the clock tree | `ci-1`; `cts-1` |
-| hold at SS and FF, 10 ps uncertainty | >= 0 | +9.1 ps placed (ideal clock); +14.5 ps at SS after the tree; FF not yet judged | `ci-1`; `cts-1` |
-| wavelets per router port per cycle | >= 1.0 | 1.0 | bench `workload` in `ci-1` |
-| local arrivals per cycle, to different banks | >= 2.0 | 2.0 | bench `workload` in `ci-1` |
-| dispatches per cycle | >= 1.0 | 1.0 | bench `workload` in `ci-1` |
-| router hop without contention | <= 4 cycles | 4 | bench `latency` in `ci-1` |
-| local ramp to task without contention | <= 7 cycles | 7 | bench `latency` in `ci-1` |
-| standard cells | about 50,000 (estimate); `HANDLERS` nearest to it | 33,853 cells and 18 macros at synthesis, `HANDLERS` = 64 | `ci-1` (`synth-1` chose `HANDLERS`) |
-| utilization | 56% at RTL freeze | 56.0% synthesized, 58.6% after the scan swap, 62% placed, core 104.06 x 187.38 um (outline not yet frozen) | `ci-1` |
-| pin edges, macro orientation, channel rows | as the plan | floorplan check passes (673 ports on their edges, 18 macros N or FN, channel rows 14.58 um) | `ci-1` |
-| Vt mix | SLVT <= 32% of cells | 1.0% | `make own-checks` on `cts-1` |
-| maximum transition | 60 ps clock, 120 ps data | bank clock pins at 235 ps after the tree: open | `cts-1` |
+| setup at 1.0 GHz, SS, OCV, aging, 30 ps uncertainty | WNS >= 0 at sign-off; -50 ps for the placed trial netlist | 0.0 ps placed with the scan chains stitched (TNS 0.0); 0.0 after the clock tree; -10.9 ps at global route | `ci-2`; `cts-2`; `grt-3` |
+| hold at SS and FF, 10 ps uncertainty | >= 0 | +9.3 ps placed (ideal clock); +4.5 ps after the tree, repaired at SS and FF in the flow; not yet judged by sign-off | `ci-2`; `cts-2` |
+| wavelets per router port per cycle | >= 1.0 | 1.0 | bench `workload` in `ci-2` |
+| local arrivals per cycle, to different banks | >= 2.0 | 2.0 | bench `workload` in `ci-2` |
+| dispatches per cycle | >= 1.0 | 1.0 | bench `workload` in `ci-2` |
+| router hop without contention | <= 4 cycles | 4 | bench `latency` in `ci-2` |
+| local ramp to task without contention | <= 7 cycles | 7 | bench `latency` in `ci-2` |
+| standard cells | about 50,000 (estimate); `HANDLERS` nearest to it | 33,853 cells and 18 macros at synthesis, `HANDLERS` = 64 | `ci-2` (`synth-1` chose `HANDLERS`) |
+| utilization | 56% at RTL freeze | 56.0% synthesized, 58.6% after the scan swap, 62% placed, 67% after the tree, core 104.06 x 187.38 um (outline not yet frozen) | `ci-2` |
+| pin edges, macro orientation, channel rows | as the plan | floorplan check passes (673 ports on their edges, 18 macros N or FN, channel rows 14.58 um) | `ci-2` |
+| Vt mix | SLVT <= 32% of cells | 0.3% placed, 1.0% after the tree | `ci-2`; `make own-checks` on `cts-1` |
+| maximum transition | 60 ps clock, 120 ps data | clock-gate and bank clock pins over the limit after the tree: open | `cts-2` |
 | clock trunks | >= 90% of each non-leaf clock net on M5 to M7 | not measured, no routed database yet | none |
-| routing layers | signals on M1 to M7 | global route of `grt-2` within M2 to M7, no overflow; not detail-routed yet | `grt-2` |
+| routing layers | signals on M1 to M7 | global route within M2 to M7 with no overflow; detailed routing not finished | `grt-2`, `grt-3` |
 | static IR drop | 2% per rail | not run yet | none |
-| coverage | 90% of lines and branches | passes (100% of lines, 99.5% of branches) | `ci-1` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `ci-1` |
+| coverage | 90% of lines and branches | passes (100% of lines, 99.5% of branches) | `ci-2` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `ci-2` |
 
 ## Status
 
@@ -57,11 +57,14 @@ broken variants fail (`make model-faults`).
 Open, and not signed off:
 
 - The clock tree, routing, GDS and a whole `signoff run` in both modes are
-  not finished. The tree of `cts-1` meets setup but leaves the bank clock
-  pins at 235 ps of slew. Detailed routing has not been run.
-- The scan chains are stitched by `flow/lib/scan_stitch.tcl` and pass the
-  shift simulation (`make scan-shift`) on a copy of the placed database, but
-  the stitch is not yet part of the placement stage.
+  not finished. The tree of `cts-2` meets setup and, in the flow, hold, but
+  leaves clock-gate and bank clock pins over the 60 ps clock slew limit.
+  Global routing has no overflow; detailed routing was started and has not
+  finished.
+- The scan chains (16 on `clk` of 428 or 429 flops, one of 217 on
+  `ring_clk`) are stitched by location in the placement stage and pass the
+  shift simulation (`make scan-shift`), which fails on a copy with one chain
+  broken. It is not yet in CI.
 - The outline is not frozen, and the RTL is not frozen.
 - Bench misses are listed in `signoff/pending`: the parity error path cannot
   be provoked from the ports, indices at or above `HANDLERS` cannot occur
