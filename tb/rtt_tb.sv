@@ -742,6 +742,62 @@ module rtt_tb;
     settle_and_check("credits, peers down and up");
     set_drain_percent(100);
     set_send_percent(100);
+    shortest_fabric_resets();
+  endtask
+
+  bit routes_written;
+
+  // rst_n low for one cycle in full-rate traffic, then again 2 to 9 cycles after its release. A credit kept from
+  // before a reset shows as a peer holding 9 credits, or as a wavelet that the block drops and the model still owes.
+  task automatic shortest_fabric_resets();
+    int gaps [4] = '{0, 2, 3, 7};
+    string where;
+    set_drain_percent(85);
+    for (int round = 0; round < 4; round++) begin
+      where = $sformatf("credits, shortest fabric reset %0d", round);
+      for (int t = 0; t < 8; t++) route(t, 5'($urandom_range(1, 15)));
+      for (int i = 0; i < 400; i++)
+        for (int p = 0; p < INPUTS; p++) send(p, make(p, COUNT_ONLY, $urandom_range(0, 7)));
+      step(40 + 13 * round + $urandom_range(0, 6));
+
+      // two shortest resets, the second inside the first one's credit return
+      fabric_reset_assert();
+      fabric_reset_release();
+      step(gaps[round]);
+      fabric_reset_assert();
+      fabric_reset_release();
+
+      // the routes are cleared, so traffic goes on unrouted until they are written again
+      u_north.send_queue.delete();
+      u_south.send_queue.delete();
+      u_east.send_queue.delete();
+      u_west.send_queue.delete();
+      u_core.inj_queue.delete();
+      for (int i = 0; i < 1000; i++)
+        for (int p = 0; p < INPUTS; p++) send(p, make(p, COUNT_ONLY, $urandom_range(8, 15)));
+      step(2);
+      check_initial_credits();
+      routes_written = 0;
+      fork
+        begin
+          for (int t = 0; t < 8; t++) route(t, 5'($urandom_range(1, 15)));
+          routes_written = 1;
+        end
+      join_none
+      while (!routes_written) step();
+
+      // routed traffic for a few hundred cycles, then every credit back
+      u_north.send_queue.delete();
+      u_south.send_queue.delete();
+      u_east.send_queue.delete();
+      u_west.send_queue.delete();
+      u_core.inj_queue.delete();
+      for (int i = 0; i < 300; i++)
+        for (int p = 0; p < INPUTS; p++) send(p, make(p, COUNT_ONLY, $urandom_range(0, 7)));
+      step(300);
+      settle_and_check(where);
+    end
+    set_drain_percent(100);
   endtask
 
   function automatic void set_peer(int side, bit on);
