@@ -941,8 +941,39 @@ module rtt_tb;
     expect_table(TABLE_ROUTE, 3, "resets, routes kept across the ring reset");
     expect_table(TABLE_FAN_IN, 3, "resets, fan-in kept across the ring reset");
     settle_and_check("resets end");
+    rearm_meets_arrival();
     set_send_percent(100);
     set_drain_percent(100);
+  endtask
+
+  // Fan-in 1 handler, locked after its task: the re-arm and the next wavelet go in 2 cycles apart either way, which
+  // covers the re-arm applied in the cycle of the wavelet's arrival.
+  task automatic rearm_meets_arrival();
+    longint tasks_before;
+    route(20, TO_RAMP);
+    program_handler(20, 1, 0);
+    u_core.hold_rearm[20] = 1;
+    send(3, make(3, COUNT_ONLY, 20));
+    wait_quiet("re-arm with an arrival, first task");
+    for (int lead = -2; lead <= 6; lead++) begin
+      tasks_before = model.tasks[20];
+      if (lead >= 0) begin
+        send(3, make(3, COUNT_ONLY, 20));
+        step(lead);
+        u_core.manual_done.push_back(20);
+      end else begin
+        u_core.manual_done.push_back(20);
+        step(-lead);
+        send(3, make(3, COUNT_ONLY, 20));
+      end
+      wait_quiet($sformatf("re-arm with an arrival %0d cycles later", lead));
+      if (model.tasks[20] != tasks_before + 1)
+        fail($sformatf("resets: re-arm with an arrival %0d cycles later gave %0d tasks, expected 1", lead,
+                       model.tasks[20] - tasks_before));
+      expect_table(TABLE_STATE, 20, $sformatf("resets, re-arm with an arrival %0d cycles later", lead));
+    end
+    u_core.hold_rearm[20] = 0;
+    expect_errors("resets, re-arms with arrivals");
   endtask
 
   // release rst_n; variant 1 re-arms one cycle early, variant 2 re-arms, dequeues and injects on the first chances
