@@ -1,0 +1,69 @@
+# Final stage: fill, supplies, hand-off views, timing on extracted parasitics
+source $::env(BLOCK_SETUP)
+source flow/lib/util.tcl
+flow_stage_begin final
+
+flow_read_kit $corners
+flow_read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+flow_read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+
+# Figures before fill
+lassign [flow_cell_summary] counts areas
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set used 0.0
+dict for {kind area} $areas { set used [expr {$used + $area}] }
+puts [format "flow: %s, %.0f um2 of cells and macros, %.1f%% of the core" $counts $used [expr {100 * $used / $core_area}]]
+report_design_area
+
+# Every row is filled. Plain fillers only, because the decap cells carry M1
+# inside them and would meet the routed wires.
+set fill_flavor [lindex $flavors 0]
+filler_placement [list FILLER_ASAP7_75t_$fill_flavor FILLERxp5_ASAP7_75t_$fill_flavor]
+check_placement -verbose
+
+# Supplies of the new cells
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# Hand-off views, written before extraction, which drops the router's patches
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
+
+# Extraction with the kit's rules, read into each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
+
+flow_report 6_final
+set path $build_dir/reports/6_final_corners.rpt
+file delete $path
+foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    foreach {check min_max} {setup max hold min} {
+        set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]
+        puts [format "flow: %s %s worst slack %.1f ps, total negative slack %.1f ps" $corner $check $wns $tns]
+    }
+    tee -file $path -append -quiet "report_checks -scenes $corner -path_delay min_max -group_path_count 3 -format full_clock_expanded"
+}
+report_clock_skew
+
+set seconds [expr {([clock milliseconds] - $stage_start) / 1000.0}]
+puts [format "flow: final done in %.0f s, peak memory %s" $seconds [flow_peak_memory]]

@@ -1,0 +1,68 @@
+# Routing stage: global route, antenna check, detailed route
+source $::env(BLOCK_SETUP)
+source flow/lib/util.tcl
+flow_stage_begin route
+
+flow_read_kit $corners
+flow_read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+flow_read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# Layers: non-leaf clock nets on the grade's M5 to M7
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+source $grade_dir/clock_layers.tcl
+
+# Signals that cross the bank stacks have only M5 to M7 there. A flat 0.3 on
+# every layer overflowed at the edges of the central strip, so the upper
+# layers keep more of their tracks.
+set_global_routing_layer_adjustment M2-M4 0.3
+set_global_routing_layer_adjustment M5-M7 0.1
+
+# Global route, which must end without overflow
+set start [clock seconds]
+global_route -congestion_iterations 20 -congestion_report_file $build_dir/reports/5_grt_congestion.rpt -verbose
+puts "flow: global route done in [expr {[clock seconds] - $start}] s"
+
+# Repair on global-route parasitics. Long wires that the placement estimate
+# missed break the slew limit, so the design is repaired before the timing.
+# Each repair is legalised and its moved nets routed again.
+set start [clock seconds]
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin 10 -hold_margin 15 -max_utilization 75
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_grt_congestion_timing.rpt
+check_placement -verbose
+puts "flow: repair on global route done in [expr {[clock seconds] - $start}] s"
+
+estimate_parasitics -global_routing
+flow_report 5_grt
+
+# The kit's technology LEF has no antenna rules, so this check finds nothing
+check_antennas -report_file $build_dir/reports/5_grt_antennas.rpt
+
+# Detailed route
+set start [clock seconds]
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
+puts "flow: detailed route done in [expr {[clock seconds] - $start}] s"
+
+check_antennas -report_file $build_dir/reports/5_route_antennas.rpt
+if {![design_is_routed]} {
+    error "flow: nets left unrouted"
+}
+set violations [detailed_route_num_drvs]
+puts "flow: $violations routing violations after the last iteration"
+if {$violations > 0} {
+    write_db $build_dir/5_route_failed.odb
+    error "flow: detailed route ended with $violations violations, see $build_dir/reports/5_route_drc.rpt"
+}
+
+flow_stage_end 5_route.odb

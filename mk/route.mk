@@ -1,0 +1,60 @@
+# Routing, final database and GDS: make route | final | gds
+
+# Detailed routing runs for most of an hour beside other work on the machine,
+# so these stages, and any stage that they rebuild, use at most six threads.
+ROUTE_THREADS ?= 6
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+.PHONY: route final gds test-gds
+
+$(BUILD)/5_route.odb $(BUILD)/6_final.odb $(BUILD)/6_final.gds: override FLOW_THREADS = $(ROUTE_THREADS)
+
+# Global and detailed route
+ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/lib/route.tcl $(FLOW_LIBRARY) constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
+$(STAMPS)/route.hash: FORCE | $(BUILD)/4_cts.odb
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(BUILD)/5_route.odb: $(STAMPS)/route.hash
+	$(call run_logged,5_route,$(OPENROAD) flow/lib/route.tcl)
+
+route: $(BUILD)/5_route.odb
+
+# Fill, supplies, hand-off views and timing on extracted parasitics
+FINAL_INPUTS := $(BUILD)/5_route.odb flow/lib/final.tcl $(FLOW_LIBRARY) constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
+$(STAMPS)/final.hash: FORCE | $(BUILD)/5_route.odb
+	$(call stamp,$(FINAL_INPUTS))
+
+$(BUILD)/6_final.odb: $(STAMPS)/final.hash
+	$(call run_logged,6_final,$(OPENROAD) flow/lib/final.tcl)
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
+
+final: $(BUILD)/6_final.odb
+
+# GDS: the block's LEF files, and the layouts of the cell libraries among them
+KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(shell echo 'source $(BLOCK_SETUP); puts [kit_lefs]' | tclsh)
+GDS_CELLS = $(patsubst $(KIT_PLATFORM)/lef/asap7sc7p5t_28_%_1x_220121a.lef,$(KIT_PLATFORM)/gds/asap7sc7p5t_28_%_220121a.gds, \
+	$(filter $(KIT_PLATFORM)/lef/asap7sc7p5t_28_%,$(GDS_LEFS)))
+GDS_EMPTY := fakeram7_.*
+gds_stream = $(PYTHON_EXE) flow/lib/gds.py --def $(BUILD)/6_final.def --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+	--gds $(GDS_CELLS) --empty '$(GDS_EMPTY)'
+
+GDS_INPUTS := $(BUILD)/6_final.def flow/lib/gds.py $(KLAYOUT_TECH)
+$(STAMPS)/gds.hash: FORCE | $(BUILD)/6_final.def
+	$(call stamp,$(GDS_INPUTS),$(GDS_LEFS) $(GDS_CELLS) $(GDS_EMPTY))
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.hash
+	$(call run_logged,6_gds,$(gds_stream) --lef $(GDS_LEFS) --out $@)
+	@grep -h "^gds: " $(LOGS)/6_gds.log
+
+gds: $(BUILD)/6_final.gds
+
+# The stream must fail when the technology LEF, and with it the signal vias,
+# is missing
+test-gds: $(BUILD)/6_final.gds
+	@mkdir -p build/tests $(LOGS)
+	@if $(gds_stream) --lef $(filter-out %_tech_1x_201209.lef,$(GDS_LEFS)) --out build/tests/gds_no_tech.gds \
+	    > $(LOGS)/test_gds.log 2>&1; then echo "test-gds: FAILED, a GDS without vias passed"; exit 1; fi
+	@grep -q "^gds: ERROR via VIA12" $(LOGS)/test_gds.log || { tail -20 $(LOGS)/test_gds.log; echo "test-gds: FAILED for another reason"; exit 1; }
+	@echo "test-gds: missing vias caught: $$(grep -c '^gds: ERROR via' $(LOGS)/test_gds.log) via kinds lost"
