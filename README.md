@@ -95,6 +95,7 @@ grade, and the `HANDLERS` elaboration check.
 | target | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts` | flow stages; each rebuilds when the content of its inputs changes, and saves its database under `build/rtt/` |
+| `make route`, `make final`, `make gds` | routing, fill and GDS stages; written, with routing started but not yet run to the end |
 | `make bench` | the testbench runs in Verilator, outside sign-off |
 | `make model`, `make model-faults` | the Murphi models and their broken variants (needs the `rumur` package; not in CI) |
 | `make scan-shift` | shift simulation of the stitched netlist through every chain, with a broken-chain case |
