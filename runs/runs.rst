@@ -20,6 +20,7 @@ place-3             0bdeabc   placement       -40.7     -1,371     n/a       n/a
 place-4             cf2f5d6   placement       -3.7      -8.6       +9.1      n/a       n/a    12,050 (62%)
 ci-1                12dd55b   placement       -3.7      -8.6       +9.1      n/a       n/a    12,050 (62%)
 ci-2                bd5ccf8   placement       0.0       0.0        +9.3      n/a       n/a    12,071 (62%)
+ci-3                7932738   placement       0.0       0.0        +9.3      n/a       n/a    12,071 (62%)
 cts-1               28e9ce9   clock tree      0.0       0.0        +14.5     n/a       n/a    12,927 (66%)
 grt-1               28e9ce9   global route    n/a       n/a        n/a       816       n/a    n/a
 grt-A               28e9ce9   global route    n/a       n/a        n/a       70        n/a    n/a
@@ -37,7 +38,9 @@ Records:
 
 ``ci-1`` and ``ci-2`` are the CI command run on a clean clone of their
 commit, with four threads for the flow and four for sign-off. ``ci-2`` is the
-first with the scan chains stitched in placement. ``cts-2`` used a 5 ps hold
+first with the scan chains stitched in placement. ``ci-3`` repeats it after
+the bench gained the shortest-reset and re-arm tests, with six threads for
+each part on a loaded machine, in 14 minutes. ``cts-2`` used a 5 ps hold
 margin, which took 2,784 hold buffers where 15 ps took 6,794. ``grt-3`` is
 the routing stage's global route, with the settings of ``grt-2``, on the
 database of ``cts-1``, timed with global-route parasitics.
