@@ -55,8 +55,7 @@ module rtt_table_port
   end
 
   // decode
-  logic        register_table;
-  logic [27:0] register_read;
+  logic register_table;
 
   assign fan_in_write = command_valid & command_write & (command_table == TABLE_FAN_IN);
   assign level_write = command_valid & command_write & (command_table == TABLE_PRIORITY);
@@ -64,13 +63,8 @@ module rtt_table_port
   assign descriptor_base = (command_table == TABLE_BASE);
 
   always_comb begin
-    register_table = 1'b1;
-    register_read = '0;
     case (command_table)
-      TABLE_FAN_IN: register_read = 28'(fan_in_read);
-      TABLE_PRIORITY: register_read = 28'(level_read);
-      TABLE_STATE: register_read = 28'(state_read);
-      TABLE_QUEUE: register_read = 28'(queue_entries);
+      TABLE_FAN_IN, TABLE_PRIORITY, TABLE_STATE, TABLE_QUEUE: register_table = 1'b1;
       default: register_table = 1'b0;
     endcase
   end
@@ -93,11 +87,19 @@ module rtt_table_port
     descriptor_from_base <= {descriptor_from_base[0], descriptor_base};
   end
 
-  // The table read is registered once before the answer, to keep the 64-way
-  // read multiplexers of the units off the ring's read data path.
+  // The units' read ports are registered in the cycle after the command, and
+  // the table select follows in the answer's cycle, so that the 64-way read
+  // multiplexers of the units and the select with its wires across the
+  // trigger unit do not share a cycle. The tables are read in the cycle after
+  // the command, and the answer comes in the cycle after that.
   logic        register_answer;
   logic        register_reading;
-  logic [27:0] register_value;
+  logic [3:0]  read_table;
+  logic [6:0]  fan_in_value;
+  logic [1:0]  level_value;
+  logic [9:0]  state_value;
+  logic [7:0]  queue_value;
+  logic [27:0] register_read;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -109,7 +111,21 @@ module rtt_table_port
 
   always_ff @(posedge clk) begin
     register_reading <= !command_write;
-    register_value <= register_read;
+    read_table <= command_table;
+    fan_in_value <= fan_in_read;
+    level_value <= level_read;
+    state_value <= state_read;
+    queue_value <= queue_entries;
+  end
+
+  always_comb begin
+    case (read_table)
+      TABLE_FAN_IN: register_read = 28'(fan_in_value);
+      TABLE_PRIORITY: register_read = 28'(level_value);
+      TABLE_STATE: register_read = 28'(state_value);
+      TABLE_QUEUE: register_read = 28'(queue_value);
+      default: register_read = '0;
+    endcase
   end
 
   // answer
@@ -120,7 +136,7 @@ module rtt_table_port
     end else begin
       cfg_done <= register_answer | descriptor_pending[1];
       if (register_answer & register_reading) begin
-        cfg_rdata <= register_value;
+        cfg_rdata <= register_read;
       end else if (descriptor_pending[1] & descriptor_read[1]) begin
         cfg_rdata <= descriptor_from_base[1] ? base_read : code_read;
       end else begin
