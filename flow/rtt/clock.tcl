@@ -40,12 +40,32 @@ proc gate_groups {iterms span} {
     set second [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
     return [concat [gate_groups $first $span] [gate_groups $second $span]]
 }
+# Each gate, the first included, then sits at the middle of its registers:
+# placed by its enable logic, a gate of signoff-3 could be 70 um from its
+# registers, and the 55 long gated wires that got repeaters made 215 gated
+# registers 60 to 80 ps later than the rest of the gated registers.
+proc group_middle {group} {
+    set x 0
+    set y 0
+    foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
 set clones 0
+set moved 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set gated_net [[$inst findITerm GCLK] getNet]
     set sinks [lsearch -all -inline -not -exact [$gated_net getITerms] [$inst findITerm GCLK]]
     set groups [gate_groups $sinks $gate_span]
+    if {[llength [lindex $groups 0]]} {
+        $inst setLocation {*}[group_middle [lindex $groups 0]]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
     foreach group [lrange $groups 1 end] {
         set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$clones"]
         set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone$clones"]
@@ -53,21 +73,16 @@ foreach inst [$block getInsts] {
             [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
         }
         [$clone findITerm GCLK] connect $clone_net
-        set x 0
-        set y 0
         foreach iterm $group {
             $iterm disconnect
             $iterm connect $clone_net
-            lassign [[$iterm getInst] getLocation] sink_x sink_y
-            incr x $sink_x
-            incr y $sink_y
         }
-        $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $clone setLocation {*}[group_middle $group]
         $clone setPlacementStatus PLACED
         incr clones
     }
 }
-puts "clock: $clones gate clones for registers over 10 um apart"
+puts "clock: $clones gate clones for registers over 10 um apart, $moved gates moved to the middle of their registers"
 detailed_placement
 
 # Clock gates drive their registers directly, sized by the number of
