@@ -49,16 +49,26 @@ source /opt/signoff/sdc.tcl
 set on_clk [at_mean_arrival clk]
 set on_ring [at_mean_arrival ring_clk]
 
+# Input hold. The flow repairs the inputs on clk with a margin of its own:
+# their hold slack read 10 to 13 ps better on global-route parasitics than
+# once extracted (signoff-3, where three east_rx_data registers missed FF
+# hold by up to 0.7 ps). Sign-off reads these constraints with the minimum
+# input delay at 0.
+set input_min 0
+if {[info exists ::env(FLOW_INPUT_HOLD_MARGIN)]} {
+    set input_min [expr {-$::env(FLOW_INPUT_HOLD_MARGIN)}]
+}
+
 # Mesh links
 set_input_delay {*}$on_clk -max $link_budget($rtt_mode) $link_inputs
-set_input_delay {*}$on_clk -min 0 $link_inputs
+set_input_delay {*}$on_clk -min $input_min $link_inputs
 set_output_delay {*}$on_clk -max $link_budget($rtt_mode) $link_outputs
 set_output_delay {*}$on_clk -min 0 $link_outputs
 
 # Core interface: core_task_ready reaches the task register's load enable
 # unregistered and gets the same budget
 set_input_delay {*}$on_clk -max $core_budget $core_inputs
-set_input_delay {*}$on_clk -min 0 $core_inputs
+set_input_delay {*}$on_clk -min $input_min $core_inputs
 set_output_delay {*}$on_clk -max $core_budget $core_outputs
 set_output_delay {*}$on_clk -min 0 $core_outputs
 
@@ -70,7 +80,7 @@ set_output_delay {*}$on_ring -min 0 [get_ports ring_out_*]
 
 # Test ports
 set_input_delay {*}$on_clk -max $test_budget [get_ports {scan_in[*] scan_en test_mode}]
-set_input_delay {*}$on_clk -min 0 [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$on_clk -min $input_min [get_ports {scan_in[*] scan_en test_mode}]
 set_output_delay {*}$on_clk -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$on_clk -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$on_ring -max $test_budget [get_ports ring_scan_in]

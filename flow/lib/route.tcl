@@ -5,6 +5,10 @@ flow_stage_begin route
 
 flow_read_kit $corners
 flow_read_db $build_dir/4_cts.odb
+# Global-route estimates with the extracted wires' capacitance
+flow_scale_wire_capacitance $wire_capacitance_scale
+# Inputs on clk are repaired for hold with a margin of their own (see the SDC)
+set ::env(FLOW_INPUT_HOLD_MARGIN) $input_hold_margin
 set ::clock_tree_built 1
 flow_read_sdc $sdc_func
 set_propagated_clock [all_clocks]

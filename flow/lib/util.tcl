@@ -35,6 +35,24 @@ proc flow_set_rc {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Signal layers' capacitance scaled to what extraction gives for the routed
+# block. The kit's figures come from smaller, sparser designs: on signoff-3,
+# nets that global routing estimated at 3 to 25 fF had 10 to 17% more
+# capacitance once extracted, with the resistance within 5%, and the global
+# route estimate read the 300 worst setup endpoints 22 ps optimistic in the
+# median (up to 90 ps). With the capacitance scaled by 1.15 the median of
+# those endpoints agrees to 0.1 ps (doc/plan.rst, Timing correlation).
+proc flow_scale_wire_capacitance {scale} {
+    global kit_dir
+    set rc [read [open $kit_dir/setRC.tcl]]
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+        if {![regexp -line "^set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)\\s*\$" $rc -> r c]} {
+            error "flow: no resistance and capacitance for $layer in the kit's setRC.tcl"
+        }
+        set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+    }
+}
+
 # A constraint that matches nothing is an error here, not a warning. The flow
 # leaves scan_en and test_mode free (see the SDC), unless told otherwise.
 proc flow_read_sdc {path {scan_free 1}} {

@@ -43,6 +43,15 @@ set pin_layer_vertical M5
 # edge. A lower target spreads the logic into the channels.
 set place_density 0.62
 
+# Routing stage: wire capacitance of the global-route estimates against
+# extraction, and the flow's hold margin on inputs on clk, in ps (doc/plan.rst,
+# Timing correlation)
+set wire_capacitance_scale 1.15
+set input_hold_margin 12
+# Threshold stage: setup margin of the flavour swaps on extracted
+# parasitics, in ps
+set swap_setup_margin 5
+
 # Clock tree: longest clock wire between buffers, in um
 set clock_max_wire 40
 set sdc_func constraints/rtt_func.sdc
