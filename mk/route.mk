@@ -5,9 +5,9 @@
 ROUTE_THREADS ?= 6
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-.PHONY: route repair final gds test-gds gds-image
+.PHONY: route swap repair final gds test-gds gds-image
 
-$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/5_repair.odb $(BUILD)/6_final.odb $(BUILD)/6_final.gds: override FLOW_THREADS = $(ROUTE_THREADS)
+$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/5_swap.odb $(BUILD)/5_repair.odb $(BUILD)/6_final.odb $(BUILD)/6_final.gds: override FLOW_THREADS = $(ROUTE_THREADS)
 
 # Global and detailed route
 ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/lib/route.tcl flow/lib/clock_guides.tcl $(FLOW_LIBRARY) constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
@@ -19,11 +19,27 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.hash
 
 route: $(BUILD)/5_route.odb
 
-# Repair of slews, setup and hold on extracted parasitics, in rounds that
-# are each routed again where they changed and extracted afresh
+# Parasitics of the routed database, for the threshold and repair stages
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb flow/lib/extract.tcl
 	$(call run_logged,5_extract,$(OPENROAD) flow/lib/extract.tcl)
 
+# Threshold stage, in the chain to the GDS: setup and slews repaired on the
+# extracted parasitics by LVT to SLVT swaps alone, which leave every wire
+SWAP_INPUTS := $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/lib/swap.tcl $(FLOW_LIBRARY) \
+	constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
+$(STAMPS)/swap.hash: FORCE | $(BUILD)/5_route.spef
+	$(call stamp,$(SWAP_INPUTS))
+
+$(BUILD)/5_swap.odb: $(STAMPS)/swap.hash
+	$(call run_logged,5_swap,$(OPENROAD) flow/lib/swap.tcl)
+
+swap: $(BUILD)/5_swap.odb
+
+# Repair of slews, setup and hold on extracted parasitics, in rounds that
+# are each routed again where they changed and extracted afresh. Not in the
+# chain to the GDS: on signoff-3's routed database its first round took 35
+# minutes (30 of them in the detailed route of 241 nets) and left SS setup at
+# -45.4 ps and FF hold at -4.7 ps, against -42.6 and -0.7 before it.
 REPAIR_INPUTS := $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/lib/repair.tcl flow/lib/extract.tcl $(FLOW_LIBRARY) \
 	constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
 $(STAMPS)/repair.hash: FORCE | $(BUILD)/5_route.spef
@@ -35,8 +51,8 @@ $(BUILD)/5_repair.odb: $(STAMPS)/repair.hash
 repair: $(BUILD)/5_repair.odb
 
 # Fill, supplies, hand-off views and timing on extracted parasitics
-FINAL_INPUTS := $(BUILD)/5_repair.odb flow/lib/final.tcl $(FLOW_LIBRARY) constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
-$(STAMPS)/final.hash: FORCE | $(BUILD)/5_repair.odb
+FINAL_INPUTS := $(BUILD)/5_swap.odb flow/lib/final.tcl $(FLOW_LIBRARY) constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
+$(STAMPS)/final.hash: FORCE | $(BUILD)/5_swap.odb
 	$(call stamp,$(FINAL_INPUTS))
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.hash
