@@ -89,10 +89,11 @@ proc swap_setup_round {block margin} {
                 if {!$data} continue
             }
             if {[$pin is_top_level_port]} continue
-            set inst [$block findInst [get_full_name [$pin instance]]]
+            set inst [sta::sta_to_db_inst [$pin instance]]
             if {$inst eq "NULL"} continue
             set twin [swap_twin [[$inst getMaster] getName] SL]
             if {$twin eq ""} continue
+            set ::swap_from([$inst getName]) [[$inst getMaster] getName]
             $inst swapMaster [[ord::get_db] findMaster $twin]
             incr swapped
         }
@@ -119,16 +120,16 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         foreach net [get_nets -quiet -of_objects $pin] {
             foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-                lappend drivers [get_full_name [$driver instance]]
+                lappend drivers [sta::sta_to_db_inst [$driver instance]]
             }
         }
     }
     set swapped 0
-    foreach name [lsort -unique $drivers] {
-        set inst [$block findInst $name]
+    foreach inst [lsort -unique $drivers] {
         if {$inst eq "NULL"} continue
         set twin [swap_twin [[$inst getMaster] getName] SL]
         if {$twin eq ""} continue
+        set ::swap_from([$inst getName]) [[$inst getMaster] getName]
         $inst swapMaster [[ord::get_db] findMaster $twin]
         incr swapped
     }

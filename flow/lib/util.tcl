@@ -36,12 +36,12 @@ proc flow_set_rc {} {
 }
 
 # Signal layers' capacitance scaled to what extraction gives for the routed
-# block. The kit's figures come from smaller, sparser designs: on signoff-3,
+# block. The kit's figures come from a correlation on other designs: on signoff-3,
 # nets that global routing estimated at 3 to 25 fF had 10 to 17% more
 # capacitance once extracted, with the resistance within 5%, and the global
 # route estimate read the 300 worst setup endpoints 22 ps optimistic in the
 # median (up to 90 ps). With the capacitance scaled by 1.15 the median of
-# those endpoints agrees to 0.1 ps (doc/plan.rst, Timing correlation).
+# those endpoints agrees to 0.1 ps (rtt design, Timing correlation).
 proc flow_scale_wire_capacitance {scale} {
     global kit_dir
     set rc [read [open $kit_dir/setRC.tcl]]

@@ -44,7 +44,7 @@ set pin_layer_vertical M5
 set place_density 0.62
 
 # Routing stage: wire capacitance of the global-route estimates against
-# extraction, and the flow's hold margin on inputs on clk, in ps (doc/plan.rst,
+# extraction, and the flow's hold margin on inputs on clk, in ps (rtt design,
 # Timing correlation)
 set wire_capacitance_scale 1.15
 set input_hold_margin 12
