@@ -22,7 +22,13 @@ source flow/lib/scan_stitch.tcl
 # Port buffers, the scan inputs' too now that they have loads
 buffer_ports -inputs -outputs
 
-global_placement -timing_driven -density $place_density
+# The placement stops at 15% overflow and leaves the rest to legalisation.
+# On the netlist of 268b203 the last iterations, from 15% to the default
+# 10%, drove the wire length from 405 to 536 mm while the overflow still
+# fell, so the placer never reverted, and 1,657 nets broke the slew limit
+# after it instead of 143. On signoff-3's netlist the same iterations moved
+# the wire length by 1%.
+global_placement -timing_driven -density $place_density -overflow 0.15
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
