@@ -701,8 +701,12 @@ module rtt_tb;
     longint rise;
     int     seen;
 
-    // north comes up late, east grants nothing yet
+    // north comes up late, east grants nothing yet. North was up in the
+    // bench's first cycle, before any reset of the block, when the block's
+    // outputs are still its power-on state, so its credit record starts here.
     u_north.want_up = 0;
+    u_north.credits_in = 0;
+    u_north.credit_cycles.delete();
     u_east.grant_limit = 0;
     start();
     step(30);
