@@ -13,10 +13,14 @@ specification.
 Unless a figure names another run, it comes from the final database of run
 ``signoff-3`` (the flow of commit ``2c8bc2a``, built from a clean checkout),
 through the views that ``make views`` writes from it and prints in
-``build/rtt/views/views.log``. This is the closing run of the block. It is
-not signed off, and its misses are listed under `Not checked`_. Figures
-that rest on the typical-only SRAM views are estimates, and are marked as
-such.
+``build/rtt/views/views.log``. The release is run ``signoff-7`` (commit
+``dd71df8``), which signs the block off; its database differs from
+``signoff-3``'s in placement, clock tree and repair (the design record of
+``signoff-7`` lists the changes), and the views were not written again
+from it, so the pin, latency and port-timing figures below describe
+``signoff-3`` and must be regenerated with ``make views`` before a chip
+uses them. Figures that rest on the typical-only SRAM views are estimates,
+and are marked as such.
 
 Pins
 ====
@@ -419,14 +423,11 @@ Not checked
 
 - The models were not compared with flat timing of the block inside a chip,
   and no chip-level flow has read the abstract or the models yet.
-- The block is not signed off, because ``signoff-3`` misses its slack and
-  slew limits. Setup at SS in func mode misses by 42.6 ps on 51 of 15,917
-  internal endpoints, the worst from ``config_index[1]`` to
-  ``register_value[5]`` in ``u_trigger.u_table_port``. Hold at FF misses by
-  0.63 ps in both modes on three ``east_rx_data`` input registers
-  (``east_rx_data[30]`` the worst), against the block's own port budget.
-  The 120 ps slew limit is exceeded on 39 data pins at SS (132.6 ps at
-  worst), 9 at TT and 8 at FF. The models describe that database as it is.
+- The views were not written from the release database of ``signoff-7``.
+  The figures above are ``signoff-3``'s, a database that missed setup at
+  SS by 42.6 ps, FF hold by 0.63 ps on three ``east_rx_data`` input
+  registers and the 120 ps slew limit on 39 data pins; ``signoff-7`` meets
+  all three, with 10.6 ps of setup and 0.27 ps of FF hold to spare.
 - ``make views`` does not read the written SDCs back.
 - Shift mode has no timing model. The shift SDC is delivered for block-level
   timing only.

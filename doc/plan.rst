@@ -382,6 +382,15 @@ The handshake assumes that ``clk`` runs at least nine times as fast as
 ``ring_clk`` (ten in func mode), and that the ``clk`` side acknowledges
 within 8 cycles of capturing a command.
 
+The table port reads tables 1, 2, 5 and 7 in two register stages. The read
+ports of the counter table and the dequeue unit, each a 64-way multiplexer
+on ``config_index``, are registered in the cycle after the command, and the
+table select feeds the answer register in the cycle after that. With the
+select in the same cycle as the multiplexers, the path crossed the trigger
+unit through about 150 ps of repeated wire and missed setup by 42.6 ps at
+SS (run ``signoff-3``). The tables are read in the same cycle either way,
+and ``cfg_done`` and ``cfg_rdata`` come in the same cycles.
+
 Resets
 ======
 
@@ -451,7 +460,12 @@ registers, with no buffer below it. A gate whose registers lie more than
 side, and each gate is sized by its load (``ICGx2`` up to 3 registers,
 ``ICGx3`` up to 8, ``ICGx4`` up to 16, ``ICGx8DC`` above). A link buffer
 entry, for example, has 45 flops spread over most of the receiver, and its
-gate becomes five or six clones. The tree builder then takes the gates as
+gate becomes five or six clones. Every gate, the first of a split included,
+then sits at the middle of its registers. Left where the placer put it, by
+its enable logic, a gate could be 70 um from its registers; in
+``signoff-3`` 55 gated wires got repeaters and their 215 registers came 60
+to 80 ps after the other gated registers. Moved, the clock stage finds 7
+long clock wires instead of 55. The tree builder then takes the gates as
 sinks beside the registers, in one tree for each clock. A gated register is
 one gate delay later than an ungated register on the same leaf, about 30 ps
 at SS.
@@ -480,7 +494,9 @@ and the edges of a spanning tree of those tiles as M5 columns and M6 rows.
 In that first tree the 40 delay buffers held the registers' tree back to
 the depth of the gates' tree with its buffers below every gate, which is
 why the mean latency was 326 ps and the skew 119 ps in sign-off. The tree
-described above reads 273 ps and 104 ps (run ``signoff-3``).
+described above read 273 ps and 104 ps with the gates where the placer had
+put them (run ``signoff-3``), and reads 269 ps and 63 ps with the gates at
+their registers (run ``signoff-7``).
 
 The clock latency at the registers is 210 to 360 ps at SS after the tree.
 The root is at the west pin, the tree has five or six buffer levels to
@@ -579,6 +595,13 @@ below the stacks, at the west, beside the core-interface pins. The west
 channel also holds the west-edge port registers. Link and core signals to
 the east and west edges cross the bank stacks on M5 to M7.
 
+The global placement stops at 15% overflow instead of the placer's 10% and
+leaves the rest to legalisation. On the netlist with the two-stage table
+read, its last iterations drove the wire length from 405 to 536 mm while
+the overflow still fell, and 1,657 nets broke the slew limit after it. Stopped
+at 15%, the wire length is 406 mm and legalisation moves no cell more than
+15 um.
+
 Pins
 ----
 
@@ -676,6 +699,50 @@ block. The north and south link wires to the central strip are about 110 um
 and take about 220 ps. A core input has 620 ps. The ring ports have 5 ns of
 their 10 ns period.
 
+Timing correlation
+------------------
+
+The route stage repairs on the global router's estimate, and sign-off times
+the extracted wires. We compared the two on ``signoff-3``: its extraction at
+SS against the estimate of its own global-route database, which holds the
+same netlist (probe ``corr-1``):
+
+==========================  ======  ===========  ===========
+Estimated wire capacitance  Nets    Capacitance  Resistance
+                                    extracted /  extracted /
+                                    estimated    estimated
+==========================  ======  ===========  ===========
+0.2 to 1 fF                 21,823  0.68         0.69
+1 to 3 fF                   7,318   1.03         0.90
+3 to 6 fF                   4,505   1.11         0.96
+6 to 12 fF                  3,800   1.16         0.99
+12 to 25 fF                 502     1.17         0.98
+==========================  ======  ===========  ===========
+
+The nets that set the long paths have 10 to 17% more capacitance once
+extracted, with the same resistance. The kit's layer figures come from a
+correlation on other designs. Over the 300 worst setup endpoints, the
+estimate read 22 ps optimistic in the median and 90 ps on the worst path.
+With the capacitance of M2 to M7 scaled by 1.15 in the route stage, the
+median agrees to 0.1 ps (1.30 made it 19 ps pessimistic). The worst paths
+stay about 50 ps optimistic, mostly in their clocks: the extracted clock
+reached the worst path's launching register 10 ps later than estimated.
+The route stage keeps its 35 ps setup margin for that.
+
+Hold agrees within 1 ps in the median, except on the inputs on ``clk``,
+which read 10 to 13 ps better on the estimate: their reference is the mean
+clock arrival, which moves with the extracted clock wires. The flow
+therefore takes 12 ps off their minimum input delay while it repairs
+(``FLOW_INPUT_HOLD_MARGIN``); sign-off reads them at 0.
+
+What is left after the detailed route goes to the threshold stage. It times
+the extracted wires and swaps LVT cells for their SLVT twins, on every path
+short of a 5 ps setup margin and on the driver of every net over its slew
+limit. A swap changes only the implant, so no wire moves and the extraction
+stays valid. The repair stage, which also inserts and resizes cells, has to
+route its nets again, and its first round took 35 minutes without gaining
+setup, so it is not in the chain to the GDS.
+
 Protocol models
 ===============
 
@@ -738,7 +805,11 @@ RTL freeze and outline
 The RTL is frozen at commit ``6af4148``, after the second review's fixes
 (arrival order across the ramp lanes, arming that empties the queue,
 ``core_inj_peer_up`` and the synchronised reset assertion). A later RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. One has
+been made since: the two-stage table read of the register ring (commit
+``268b203``, for the worst setup path of run ``signoff-3``), which keeps
+every port's behaviour and leaves the netlist at 34,940 cells and
+11,045 um2, inside the same outline.
 
 The frozen netlist has 34,964 standard cells and 18 macros, 11,046 um2 at
 the LEF sizes (run ``synth-2``). At 56% that is a core of 19,733 um2, and at

@@ -59,6 +59,22 @@ signoff-2           2c8bc2a   stopped         n/a       n/a        n/a       n/a
 signoff-3           2c8bc2a   sign-off        -42.6     -362.5     -0.63 FF  0         0      13,128 (66.5%)
 open-3              2c8bc2a   sign-off        -42.6     n/a        -0.63 FF  n/a       n/a    n/a
 ci-8                6ed2c8f   placement       -5.4      -14.4      +9.0      n/a       n/a    12,332 (62%)
+corr-1              2c8bc2a   probe           -42.6     n/a        -0.63 FF  n/a       n/a    n/a
+cts-13              327811a+  clock tree      n/a       n/a        n/a       n/a       n/a    n/a
+route-3             327811a+  stopped         +27.1     n/a        +7.7      0         n/a    n/a
+repair-2            2c8bc2a   repair round    -45.4     -103.0     -4.7 FF   n/a       0      n/a
+swap-1              3590807   threshold       -14.3     -31.0      -1.1 FF   n/a       n/a    n/a
+swap-2              562ca17+  threshold       -11.5     -33.3      -0.8 FF   n/a       n/a    n/a
+swap-3              562ca17+  threshold       -24.6     -46.4      -0.8 FF   n/a       n/a    n/a
+swap-4              562ca17   threshold       -7.5      -17.9      -1.1 FF   n/a       n/a    n/a
+e4                  208fcd4+  stopped         n/a       n/a        n/a       19        n/a    n/a
+signoff-4           208fcd4   stopped         n/a       n/a        n/a       n/a       n/a    n/a
+signoff-5           562ca17   stopped         n/a       n/a        n/a       n/a       n/a    n/a
+place-6             b095a14   placement       0.0       0.0        +9.0      n/a       n/a    12,290 (62%)
+ci-9                562ca17   placement       -324.1    -35,475    +10.7     n/a       n/a    12,590 (64%)
+signoff-6           b095a14   sign-off        +10.6     0.0        +0.27 FF  0         0      13,117 (66.5%)
+ci-10               dd71df8   placement       0.0       0.0        +9.0      n/a       n/a    12,290 (62%)
+signoff-7           dd71df8   sign-off        +10.6     0.0        +0.27 FF  0         0      13,117 (66.5%)
 ==================  ========  ==============  ========  =========  ========  ========  =====  =================
 
 ``*`` ``cts-3`` and the global routes on its database used the flow of
@@ -73,6 +89,42 @@ flow's final report on extracted parasitics, and ``ir-trial`` is
 ``signoff-2`` was stopped in its detailed route when its process was
 killed, and nothing of it is used.
 
+The rows from ``corr-1`` on cover the misses of ``signoff-3``
+(``closure-2.rst``). ``corr-1`` is a probe of ``signoff-3``'s databases:
+sign-off's extraction against the global router's estimate, net by net and
+endpoint by endpoint. ``cts-13`` is the clock stage with the tree builder's
+own buffer spacing of 40 um; ``route-3`` the route stage with the wire
+capacitance scaled by 1.15 on ``signoff-3``'s clock database, whose timing
+is the repair's own on the global-route estimate with its 35 ps margin, and
+which was stopped in its detailed route for the trials after it. ``327811a+``
+marks the working tree of those two trials. ``repair-2`` is one round of
+``make repair`` on ``signoff-3``'s routed database (35 minutes at four
+threads), stopped in its second round. ``swap-1`` to ``swap-4`` are the
+threshold stage on the same routed database with its extraction, each in
+about two minutes: ``swap-1`` as committed in ``3590807``, ``swap-2`` and
+``swap-3`` working-tree variants (swapped cells on failing hold paths put
+back; registers left out as well), and ``swap-4`` as committed in
+``562ca17``. ``e4`` is the flow of ``208fcd4``'s working tree up to global
+route, stopped after the placement had 34% more wire than ``signoff-3``
+(19 congested tiles). ``signoff-4`` is ``make signoff`` on a clean clone of
+``208fcd4``, stopped on purpose at the start of its route stage once
+``swap-1``'s lookup fault was found; its placement was ``e4``'s. ``signoff-5``
+on ``562ca17`` was stopped in synthesis once that placement was understood.
+``place-6`` is the placement stage of ``b095a14`` on ``e4``'s floorplan.
+``ci-9`` is the CI command on a clean clone of ``562ca17``, four threads for
+each part, in 11 minutes, with the mutants on the two-stage table read
+passing; its placement is the one with 34% more wire.
+``signoff-6`` is ``make signoff`` on a clean clone of ``b095a14`` beside the
+locked limits, in 96 minutes at eight threads (six for routing): setup,
+hold and slews met, and the gate-level simulation of the final netlist
+failed the credits test with one seed of random initial values, a fault of
+the bench (``closure-2.rst``). ``ci-10`` is the CI command on a clean clone
+of ``dd71df8``, four threads for each part, in 10.4 minutes. ``signoff-7``,
+the closing run, is ``make signoff`` on a clean clone of ``dd71df8`` beside
+the locked limits, timed alike: SIGNOFF PASS with the lock judged, in 97
+minutes at eight threads, its detailed route 43 minutes from 20,826
+markers to none; the own trunk-layer check fails as listed.
+
 Records:
 
 - ``synth-1.rst``: the first synthesis and the choice of ``HANDLERS``
@@ -86,10 +138,12 @@ Records:
 - ``closure-1.rst``: the misses of ``signoff-1`` class by class, the trials
   that fixed or bounded each, the closing run ``signoff-3`` and the review
   findings R-1 to R-4
-- ``trunk_layers.rpt``: the clock-trunk layer report of ``signoff-3``
-- ``signoff.csv``: the main figures of ``signoff-3``, written by
+- ``closure-2.rst``: the misses of ``signoff-3``, the probes and trials that
+  traced each to its cause, and the closing run ``signoff-7``
+- ``trunk_layers.rpt``: the clock-trunk layer report of ``signoff-7``
+- ``signoff.csv``: the main figures of ``signoff-7``, written by
   ``signoff run --record`` for its record check
-- ``rtt_layout.png``: the floorplan picture of ``signoff-3``'s final database
+- ``rtt_layout.png``: the floorplan picture of ``signoff-7``'s final database
 
 ``ci-1`` and ``ci-2`` are the CI command run on a clean clone of their
 commit, with four threads for the flow and four for sign-off. ``ci-2`` is the

@@ -12,85 +12,79 @@ flat level in ASAP7 at 1.0 GHz, built for a ten-year service grade.
 
 ![Floorplan of the final block](runs/rtt_layout.png)
 
-The final database of run `signoff-3`: the sixteen queue banks (B0 to B15)
+The final database of run `signoff-7`: the sixteen queue banks (B0 to B15)
 and the code and base descriptor macros, logic and flip-flop density in the
 channels, the central strip and the band, and the pins on each edge by
 interface.
 
 ## Targets and results
 
-Release 1.0 is commit `2c8bc2a`: its RTL (frozen at `6af4148`), flow,
-constraints and sign-off configuration built run `signoff-3`, one
-`make signoff` from a clean checkout beside the locked limits, and every
-figure below comes from that run unless the table names another run of
-`runs/runs.rst`. Timing is the sign-off command's on extracted parasitics:
-SS (0.63 V, 100 C) for setup and hold, FF for hold, with the grade's derates
-(late cell 1.09, early 0.95, nets 5%, SRAM instances 1.20 and 0.90). Figures
-that rest on the typical-only SRAM views are estimates. Commits after
-`2c8bc2a` change only documents, run records, the pending list and the
-repair stage, which is outside the chain to the GDS. The block counts as
-signed off only when such a run prints SIGNOFF PASS, and `signoff-3` did
-not.
+Release 1.1 is commit `dd71df8`: its RTL, flow, constraints, bench and
+sign-off configuration built run `signoff-7`, one `make signoff` from a
+clean checkout beside the locked limits, and every figure below comes from
+that run unless the table names another run of `runs/runs.rst`. Timing is
+the sign-off command's on extracted parasitics: SS (0.63 V, 100 C) for setup
+and hold, FF for hold, with the grade's derates (late cell 1.09, early 0.95,
+nets 5%, SRAM instances 1.20 and 0.90). Figures that rest on the
+typical-only SRAM views are estimates. Commits after `dd71df8` change only
+documents, run records and the pending list.
+
+Signed off: `signoff-7` ends in `SIGNOFF PASS rtt: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, with the
+lock judged and passing. Of the own checks, Vt mix, four-state reset
+simulation, floorplan and scan shift pass; the clock-trunk layer check
+fails and is listed in `signoff/pending` (see Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 1.0 GHz, SS, OCV, aging, 30 ps uncertainty | WNS >= 0 | -42.6 ps in func (51 of 15,917 endpoints, 362.5 ps in all); shift met | `signoff-3` |
-| hold at SS and FF, 10 ps uncertainty | >= 0 | -0.63 ps at FF on 3 input registers, both modes; met at SS | `signoff-3` |
-| maximum transition | 60 ps clock, 120 ps data | clock pins 59.6 ps at TT, none over; 39 data pins over 120 ps at SS (worst 132.6 ps), 9 at TT, 8 at FF | `signoff-3` |
-| clock trunks | >= 90% of each clock net above the last buffer level on M5 to M7 | 156 of 568 trunk nets pass; report `runs/trunk_layers.rpt` | `signoff-3` |
-| routing layers | signals on M1 to M7, M8 and M9 power only | no signal wire on M8 or M9; no router marker; routing check passes | `signoff-3` |
-| static IR drop | 2% per rail | 1.33% VDD, 1.00% VSS, worst at the code descriptor macro (estimate: macro power from Liberty) | `signoff-3` |
-| DRC, LVS | kit deck; pins on their nets | pass (deck on 44 of 220 windows; metal traced to pins, no LVS deck in the kit) | `signoff-3` |
-| wavelets per router port per cycle | >= 1.0 | 1.0 | bench `workload` in `signoff-3` |
-| local arrivals per cycle, to different banks | >= 2.0 | 2.0 | bench `workload` in `signoff-3` |
-| dispatches per cycle | >= 1.0 | 1.0 | bench `workload` in `signoff-3` |
-| router hop without contention | <= 4 cycles | 4 | bench `latency` in `signoff-3` |
-| local ramp to task without contention | <= 7 cycles | 7 | bench `latency` in `signoff-3` |
-| standard cells | about 50,000 (estimate); `HANDLERS` nearest to it | 34,964 synthesised and 18 macros, `HANDLERS` = 64; 42,837 placed after the tree and repair | `signoff-3` (`synth-1` chose `HANDLERS`) |
-| utilization | 56% at RTL freeze | 56.0% synthesised; 66.5% cells and macros after routing | `synth-2`, `signoff-3` |
-| outline | fixed at RTL freeze | die 106.866 x 190.62 um, 20,370.8 um2 (the locked area goal and the shape goals pass) | `signoff-3` |
-| pin edges, macro orientation, channel rows, macro gaps | as the plan | floorplan check passes (16 checks) on the final database | `signoff-3` |
-| Vt mix | SLVT <= 32% of cells | 2.1% | `signoff-3` |
-| scan | 16 chains on `clk`, one on `ring_clk` | 17 chains shift through on the final netlist, broken copy rejected | `signoff-3` |
-| reset | no control output unknown after reset | 18 of 18 known, synthesised and final netlists | `signoff-3` |
-| clock | reported | mean arrival 273 ps at SS, skew 104 ps, port skew 47.2 ps (limit 50) | `signoff-3` |
-| power | reported | 88.3 mW on the workload (75.8 mW macros, an estimate) | `signoff-3` |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff-3` |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff-3` |
+| setup at 1.0 GHz, SS, OCV, aging, 30 ps uncertainty | WNS >= 0 | +10.6 ps in func (dequeue issue to a head pointer gate's enable), shift +660.8 ps | `signoff-7` |
+| hold at SS and FF, 10 ps uncertainty | >= 0 | +0.27 ps at FF, +17.2 ps at SS, both modes | `signoff-7` |
+| maximum transition | 60 ps clock, 120 ps data | clock pins 32.7 ps at TT, none over; data 116.9 ps at SS, none over | `signoff-7` |
+| clock trunks | >= 90% of each clock net above the last buffer level on M5 to M7 | 81 of 493 trunk nets pass; report `runs/trunk_layers.rpt` | `signoff-7` |
+| routing layers | signals on M1 to M7, M8 and M9 power only | no signal wire on M8 or M9; no router marker; routing check passes | `signoff-7` |
+| static IR drop | 2% per rail | 1.33% VDD, 1.00% VSS, worst at the code descriptor macro (estimate: macro power from Liberty) | `signoff-7` |
+| DRC, LVS | kit deck; pins on their nets | pass (deck on 44 of 220 windows; metal traced to pins, no LVS deck in the kit) | `signoff-7` |
+| wavelets per router port per cycle | >= 1.0 | 1.0 | bench `workload` in `signoff-7` |
+| local arrivals per cycle, to different banks | >= 2.0 | 2.0 | bench `workload` in `signoff-7` |
+| dispatches per cycle | >= 1.0 | 1.0 | bench `workload` in `signoff-7` |
+| router hop without contention | <= 4 cycles | 4 | bench `latency` in `signoff-7` |
+| local ramp to task without contention | <= 7 cycles | 7 | bench `latency` in `signoff-7` |
+| standard cells | about 50,000 (estimate); `HANDLERS` nearest to it | 34,940 synthesised and 18 macros, `HANDLERS` = 64; 42,253 placed after the tree and repair | `signoff-7` (`synth-1` chose `HANDLERS`) |
+| utilization | 56% at RTL freeze | 56.0% synthesised; 66.5% cells and macros after routing | `signoff-7` |
+| outline | fixed at RTL freeze | die 106.866 x 190.62 um, 20,370.8 um2 (the locked area goal and the shape goals pass) | `signoff-7` |
+| pin edges, macro orientation, channel rows, macro gaps | as the plan | floorplan check passes (16 checks) on the final database | `signoff-7` |
+| Vt mix | SLVT <= 32% of cells | 2.5% | `signoff-7` |
+| scan | 16 chains on `clk`, one on `ring_clk` | 17 chains shift through on the final netlist, broken copy rejected | `signoff-7` |
+| reset | no control output unknown after reset | 18 of 18 known, synthesised and final netlists | `signoff-7` |
+| clock | reported | mean arrival 269 ps at SS, skew 63.0 ps, port skew 23.9 ps (limit 50) | `signoff-7` |
+| power | reported | 88.5 mW on the workload (an estimate: macro power from Liberty) | `signoff-7` |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff-7` |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff-7` |
 
 ## Status
 
-Not signed off. `signoff-3` ends in `SIGNOFF FAIL rtt (not signed off): 26
-passed; failed: slack, electrical`, with the lock judged and passing, and
-the own trunk-layer check fails. Every miss stands in `signoff/pending`
-with its best figure, cause and attempts, and `runs/closure-1.rst` records
-each class of `signoff-1`'s misses with the tool's lines, the fix and the
-figures before and after.
+Signed off by the sign-off command in `signoff-7` (commit `dd71df8`, 97
+minutes at eight threads from a clean checkout beside the locked limits).
+One own check is not met: the clock-trunk layer target, listed with its
+best figure, cause and three attempts in `signoff/pending`.
+`runs/closure-2.rst` records each miss of `signoff-3` with the tool's
+lines, the probe or trial that found its cause, the fix and the figures
+before and after.
 
-Closed since `signoff-1`: routing (a 0.096 um gap between stacked macros
-removed the 13 M4 markers; no marker left), static IR drop (a macro grid
-over the descriptor macros, 2.64% to 1.33%), the clock slew limit with the
-new tree (gates drive their registers, cloned by 10 um groups; skew 119 to
-104 ps), the shift-mode reset exceptions (the resets are held at 1 in shift;
-excepted endpoints 7,396 to 298), the bench cases for ring races,
-same-cycle events and parity (the last two through a probe bench that
-reaches inside the design, `make bench-probe`), the hand-off views
-(`make views`) and the integration notes.
+Changed since `signoff-3` (`runs/closure-2.rst`): the ring's table read
+takes two register stages, with the same port behaviour (RTL `268b203`);
+every clock gate sits at the middle of its registers; the route stage
+estimates wires with the extracted capacitance (1.15 times the kit's) and
+repairs input hold with a 12 ps margin; a threshold stage swaps LVT cells
+to SLVT on the extracted parasitics for setup and slews, with every wire
+kept; the timing-driven placement stops at 15% overflow; and the credits
+test no longer counts a credit pulse of the block's power-on state.
 
 Open:
 
-- Setup -42.6 ps at func SS and hold -0.63 ps at FF, and 39 data slews over
-  120 ps at SS: the repair after global routing meets its margins (35 ps
-  setup, 8 ps hold, 30 ps slew), and the extracted wires take more. The
-  repair on extracted parasitics with incremental routing (`make repair`)
-  is written but not in the chain to the GDS: in its trial on `signoff-1`'s
-  database the detailed route of 809 nets took 56 minutes and the round
-  gained nothing, so it kept the database and stopped. The worst setup path
-  of `signoff-3` is the ring read-back multiplexer, a candidate for a
-  two-cycle path with a bench assertion.
-- Clock trunks: 412 of 568 trunk nets under 90% on M5 to M7. Nearly all are
-  leaf nets of about 8 um that feed clock gates; the detailed router keeps
-  nets that short in the low layers of their pin tiles whatever their
+- Clock trunks: 412 of 493 trunk nets under 90% on M5 to M7. Nearly all
+  are leaf nets of a few microns that feed clock gates; the detailed router
+  keeps nets that short in the low layers of their pin tiles whatever their
   guides. Three tree structures were tried (`runs/closure-1.rst`).
 - Bench: indices at or above `HANDLERS` cannot occur with 64 handlers, and
   shift mode is left to the scan simulation (`signoff/pending`). The parity
@@ -98,15 +92,25 @@ Open:
   coverage and mutants do not see, since the sign-off bench may not reach
   inside the design. The specification does not say in which cycle an
   error event reaches its sticky bit, so the error-clear collision is
-  checked as "the bit stays set" only.
+  checked as "the bit stays set" only. The credits test's own line "granted
+  credit to north while north_peer_up was 0" counts only the credits that
+  north's model takes while it is up, so it cannot fire while north is
+  down; such a grant is caught by the peer model's check of a credit pulse
+  with `peer_up` low two cycles before (seen failing on a netlist with the
+  peer term taken out, `runs/closure-2.rst`).
 - A one-cycle `rst_n` pulse is outside the specification (at least 3 cycles)
   and can leave a neighbour one credit ahead; the bench uses 3-cycle pulses.
 - Two control mutants of another draw (`--seed 2`) survive and cannot be
   seen at the ports: the enable of the ring's command index register and a
   bank write enable stuck on after reset. The default draw, which CI runs,
   catches all 50.
+- The integration notes' port timing, latency and pin figures come from the
+  views of `signoff-3`'s database and were not regenerated for `signoff-7`.
 - The Liberty models carry no shift mode, and no chip-level flow has read
   the abstract or the models (`doc/integration.rst`).
+- Setup has 10.6 ps and FF hold 0.27 ps of margin; the route stage's
+  estimate of the worst paths is still about 50 ps optimistic in their
+  clocks (rtt design, Timing correlation).
 
 The block is flat, so the check of flat timing across a hierarchy does not
 apply to it.
@@ -119,7 +123,7 @@ apply to it.
 | flow and grade setup script | `flow/`, `mk/`, `Makefile`, `scripts/grade_setup.tcl`, `constraints/` | committed |
 | routed database, GDS, netlist, SPEF | `build/rtt/6_final.*` | `make final gds` (part of `make signoff`), not committed |
 | abstract LEF, Liberty at SS, TT and FF, SDC of each mode | `build/rtt/views/` | `make views`, each Liberty corner in a session of its own, from an SDC without the port driver |
-| clock-trunk layer report | `runs/trunk_layers.rpt` | `make check-trunk`, from the final database of `signoff-3` |
+| clock-trunk layer report | `runs/trunk_layers.rpt` | `make check-trunk`, from the final database of `signoff-7` |
 | integration notes | `doc/integration.rst` | committed |
 
 ## Using it
@@ -135,15 +139,15 @@ timing-driven placement), the flow's own checks on the placed database
 supply connections), `signoff run --early` on the placed database, the
 floorplan check with its negative cases, the grade script's refusal of a
 looser grade, the `HANDLERS` elaboration check, the 2x2 mesh bench and the
-probe bench. The clean-clone rehearsal `ci-8` (commit `6ed2c8f`) took 12
+probe bench. The clean-clone rehearsal `ci-10` (commit `dd71df8`) took 10.4
 minutes at four threads for each part.
 
 | target | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make gds` | flow stages; each rebuilds when the content of its inputs changes, and saves its database under `build/rtt/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make swap`, `make final`, `make gds` | flow stages; each rebuilds when the content of its inputs changes, and saves its database under `build/rtt/`; `make swap` is the threshold stage on the routed database's extraction |
 | `make signoff` | every stage to the GDS, `signoff run signoff/rtt.toml` on all checks with `--record`, then the own checks; about two hours at eight threads |
 | `make views` | the hand-off views from the final database, about 7 minutes |
-| `make repair` | repair on extracted parasitics with incremental routing; not in the chain to the GDS (see Status) |
+| `make repair` | repair on extracted parasitics with incremental routing; not in the chain to the GDS (its first round took 35 minutes and gained no setup, `runs/closure-2.rst`) |
 | `make own-checks` | Vt mix, clock-trunk layers, four-state reset simulation, floorplan check and scan shift, each first failing on its bad input |
 | `make bench`, `make bench-mesh`, `make bench-probe` | the testbench runs, the 2x2 mesh bench, and the parity and same-cycle runs with internal probes, in Verilator |
 | `make model`, `make model-faults` | the Murphi models and their broken variants (needs the `rumur` package; not in CI) |
@@ -163,4 +167,4 @@ copies under `build/kit/`.
 - `doc/design_review.rst`: both reviews of the plan and what covers each case
 - `doc/integration.rst`: notes for chip integration: pins, clock, port timing, supplies, resets, route loading, views
 - `model/findings.rst`: what the protocol models check and found
-- `runs/`: the table of runs and the records of those that decided something; `closure-1.rst` covers the misses of `signoff-1` class by class and the review findings R-1 to R-4
+- `runs/`: the table of runs and the records of those that decided something; `closure-1.rst` covers the misses of `signoff-1` class by class and the review findings R-1 to R-4, `closure-2.rst` those of `signoff-3` and the closing run `signoff-7`
