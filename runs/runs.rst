@@ -75,6 +75,7 @@ ci-9                562ca17   placement       -324.1    -35,475    +10.7     n/a
 signoff-6           b095a14   sign-off        +10.6     0.0        +0.27 FF  0         0      13,117 (66.5%)
 ci-10               dd71df8   placement       0.0       0.0        +9.0      n/a       n/a    12,290 (62%)
 signoff-7           dd71df8   sign-off        +10.6     0.0        +0.27 FF  0         0      13,117 (66.5%)
+ci-11               29243e2   placement       0.0       0.0        +9.0      n/a       n/a    12,290 (62%)
 ==================  ========  ==============  ========  =========  ========  ========  =====  =================
 
 ``*`` ``cts-3`` and the global routes on its database used the flow of
@@ -123,7 +124,9 @@ of ``dd71df8``, four threads for each part, in 10.4 minutes. ``signoff-7``,
 the closing run, is ``make signoff`` on a clean clone of ``dd71df8`` beside
 the locked limits, timed alike: SIGNOFF PASS with the lock judged, in 97
 minutes at eight threads, its detailed route 43 minutes from 20,826
-markers to none; the own trunk-layer check fails as listed.
+markers to none; the own trunk-layer check fails as listed. ``ci-11`` is
+the CI command on a clean clone of ``29243e2``, the records of
+``signoff-7``, in 12.8 minutes.
 
 Records:
 
