@@ -63,11 +63,18 @@ proc clock_gate_guides {block} {
     set nets [clock_gate_nets $block]
 
     foreach net $nets {
-        # Pin tiles
+        # Pin tiles, the driver's first
         set tiles {}
-        set pins [$net getITerms]
+        set pins {}
         foreach bterm [$net getBTerms] {
             lappend pins {*}[$bterm getBPins]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set pins [linsert $pins 0 $iterm]
+            } else {
+                lappend pins $iterm
+            }
         }
         foreach pin $pins {
             set box [$pin getBBox]
@@ -90,20 +97,28 @@ proc clock_gate_guides {block} {
             clock_guide $net $row $row $x $y $x $y
         }
 
-        # Spanning tree by Prim, Manhattan distance between tiles
+        # Tree from the driver's tile by Prim and Dijkstra: each tile joins
+        # where its distance plus half the path from the driver is least. A
+        # spanning tree by Prim alone ran far pins through their neighbours:
+        # on signoff-10 the slowest first-level net had 103 um of wire and its
+        # far gate 2.0 kOhm from the driver, and the placement estimate read
+        # that gate's clock pin at 42 against 93 ps extracted.
         set joined [list [lindex $tiles 0]]
+        set path_length [dict create [lindex $tiles 0] 0]
         set waiting [lrange $tiles 1 end]
         while {[llength $waiting]} {
             set best ""
             foreach a $joined {
                 foreach b $waiting {
                     set distance [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-                    if {$best eq "" || $distance < [lindex $best 0]} {
-                        set best [list $distance $a $b]
+                    set cost [expr {$distance + 0.5 * [dict get $path_length $a]}]
+                    if {$best eq "" || $cost < [lindex $best 0]} {
+                        set best [list $cost $a $b $distance]
                     }
                 }
             }
-            lassign $best distance a b
+            lassign $best cost a b distance
+            dict set path_length $b [expr {[dict get $path_length $a] + $distance}]
             lassign $a x0 y0
             lassign $b x1 y1
             # Column at a's x on M5, row at b's y on M6; they meet at (x0, y1)
@@ -118,4 +133,90 @@ proc clock_gate_guides {block} {
         }
     }
     return [llength $nets]
+}
+
+# Trunk nets alone, ahead of the other nets. Routed with the rest, the
+# detailed router ran the horizontal spans of trunk nets on M4 along their M6
+# guides, two vias fewer at each end: on a trial route of the interleaved
+# trunk, 24 of 200 nets stayed under 90% on M5 to M7, with up to 13 um of M4
+# on a 60 um net. Alone, with M2 to M4 blocked outside their pin tiles, the
+# lowest was 89.6% (a 6 um tap net) and the next 93.9%. The other nets wait
+# as special nets without guides, and get their guides back after.
+proc route_clock_trunks {block iterations} {
+    set trunks [clock_gate_nets $block]
+    set trunk_names [dict create]
+    foreach net $trunks {
+        dict set trunk_names [$net getName] 1
+    }
+
+    # Other nets held back
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[dict exists $trunk_names [$net getName]]} continue
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm]]
+        }
+        $net clearGuides
+        $net setSpecial
+        lappend held [list $net $guides]
+    }
+
+    # M2 to M4 blocked outside the trunk pin tiles, in runs along each row
+    set tech [[ord::get_db] getTech]
+    set grid [$block getGCellGrid]
+    set tile [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+    set die [$block getDieArea]
+    set columns [expr {([$die xMax] + $tile - 1) / $tile}]
+    set rows [expr {([$die yMax] + $tile - 1) / $tile}]
+    set open [dict create]
+    foreach net $trunks {
+        set pins [$net getITerms]
+        foreach bterm [$net getBTerms] {
+            lappend pins {*}[$bterm getBPins]
+        }
+        foreach pin $pins {
+            set box [$pin getBBox]
+            dict set open [expr {(([$box yMin] + [$box yMax]) / 2) / $tile}] [expr {(([$box xMin] + [$box xMax]) / 2) / $tile}] 1
+        }
+    }
+    set blockages {}
+    foreach layer_name {M2 M3 M4} {
+        set layer [$tech findLayer $layer_name]
+        for {set row 0} {$row < $rows} {incr row} {
+            set open_columns {}
+            if {[dict exists $open $row]} {
+                set open_columns [lsort -integer [dict keys [dict get $open $row]]]
+            }
+            set start 0
+            foreach column [concat $open_columns $columns] {
+                if {$column > $start} {
+                    lappend blockages [odb::dbObstruction_create $block $layer [expr {$start * $tile}] [expr {$row * $tile}] \
+                        [expr {min($column * $tile, [$die xMax])}] [expr {min(($row + 1) * $tile, [$die yMax])}]]
+                }
+                set start [expr {$column + 1}]
+            }
+        }
+    }
+    puts "flow: [llength $trunks] clock trunk nets routed alone, [llength $held] nets held back, [llength $blockages] blockages"
+
+    detailed_route -droute_end_iter $iterations -verbose 1
+
+    # Blockages off, other nets back with their guides
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    foreach entry $held {
+        lassign $entry net guides
+        $net clearSpecial
+        foreach guide $guides {
+            lassign $guide layer via_layer box connected
+            set restored [odb::dbGuide_create $net $layer $via_layer $box 0]
+            if {$connected} {
+                $restored setIsConnectedToTerm 1
+            }
+        }
+    }
+    return [llength $trunks]
 }
