@@ -1,12 +1,12 @@
 # Own checks of the targets that sign-off does not measure
 #   make own-checks        every check, one line each and a count
-#   make check-vt | check-trunk | check-reset-sim | check-floorplan | check-scan
+#   make check-vt | check-trunk | check-clock-slew | check-reset-sim | check-floorplan | check-scan
 # Each check first runs its bad input from tests/cases and must see it fail.
 
 CHECKS_DIR := build/checks
 CHECKS_THREADS ?= 2
 CHECK_OPENROAD := openroad -exit -no_init -threads $(CHECKS_THREADS)
-OWN_CHECKS := check-vt check-trunk check-reset-sim check-floorplan check-scan
+OWN_CHECKS := check-vt check-trunk check-clock-slew check-reset-sim check-floorplan check-scan
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -78,6 +78,36 @@ check-trunk:
 	  [ -n "$$result" ] || result="FAIL no result from checks/trunk_layers.tcl"; \
 	  [ $$status -eq 0 ] || result=$$(echo "$$result" | sed 's/^PASS/FAIL/'); \
 	  echo "check-trunk: $$result"; \
+	  [ $$status -eq 0 ]
+
+# Clock transitions at SS
+# The final database with its extracted parasitics. The bad input is a copy
+# of that database with the first buffer below the clk port made a BUFx2,
+# read with the same parasitics.
+CLOCK_SLEW_DB ?= $(BUILD)/6_final.odb
+CLOCK_SLEW_SPEF ?= $(BUILD)/6_final.spef
+CLOCK_SLEW_REPORT ?= $(CHECKS_DIR)/clock_slew.rpt
+check-clock-slew:
+	@mkdir -p $(CHECKS_DIR)/clock_slew
+	@[ -f "$(CLOCK_SLEW_DB)" ] || { echo "check-clock-slew: FAIL no database $(CLOCK_SLEW_DB)"; exit 1; }
+	@CLOCK_WEAK_IN=$(CLOCK_SLEW_DB) CLOCK_WEAK_OUT=$(CHECKS_DIR)/clock_slew/weak_port.odb \
+	  $(CHECK_OPENROAD) tests/cases/clock_slew_weak_port.tcl > $(CHECKS_DIR)/clock_slew/weak_port.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/clock_slew/weak_port.log; echo "check-clock-slew: FAIL the bad input was not written"; exit 1; }
+	@if CLOCK_SLEW_DB=$(CHECKS_DIR)/clock_slew/weak_port.odb CLOCK_SLEW_SPEF=$(CLOCK_SLEW_SPEF) \
+	    CLOCK_SLEW_REPORT=$(CHECKS_DIR)/clock_slew/weak_port.rpt \
+	    $(CHECK_OPENROAD) checks/clock_slew.tcl > $(CHECKS_DIR)/clock_slew/bad.log 2>&1; then \
+	  echo "check-clock-slew: FAIL the copy with a BUFx2 below the clk port passed"; exit 1; fi
+	@grep -q "^clock_slew: over [0-9.]* ps: [1-9]" $(CHECKS_DIR)/clock_slew/bad.log \
+	  || { tail -5 $(CHECKS_DIR)/clock_slew/bad.log; echo "check-clock-slew: FAIL the bad input failed for another reason"; exit 1; }
+	@echo "check-clock-slew: bad input refused: $$(grep '^clock_slew: FAIL' $(CHECKS_DIR)/clock_slew/bad.log | cut -c1-120)"
+	@CLOCK_SLEW_DB=$(CLOCK_SLEW_DB) CLOCK_SLEW_SPEF=$(CLOCK_SLEW_SPEF) CLOCK_SLEW_REPORT=$(CLOCK_SLEW_REPORT) \
+	  $(CHECK_OPENROAD) checks/clock_slew.tcl > $(CHECKS_DIR)/clock_slew/check.log 2>&1; \
+	  status=$$?; \
+	  grep "^clock_slew:" $(CHECKS_DIR)/clock_slew/check.log; \
+	  result=$$(grep "^clock_slew: \(PASS\|FAIL\)" $(CHECKS_DIR)/clock_slew/check.log | sed 's/^clock_slew: //'); \
+	  [ -n "$$result" ] || result="FAIL no result from checks/clock_slew.tcl"; \
+	  [ $$status -eq 0 ] || result=$$(echo "$$result" | sed 's/^PASS/FAIL/'); \
+	  echo "check-clock-slew: $$result"; \
 	  [ $$status -eq 0 ]
 
 # Four-state reset simulation
