@@ -220,3 +220,95 @@ proc route_clock_trunks {block iterations} {
     }
     return [llength $trunks]
 }
+
+# Parasitics of the trunk nets for the timing before they are routed. The
+# global router takes a net into a clock gate for a leaf net and routes it
+# among the signals, on M2 to M7, and the trunk guides come only after its
+# repair: on the clock-only trial route of the fifth structure its estimate
+# read the first-level sinks' arrivals 53 ps late with a spread of 10.5 ps
+# (standard deviation) against the extracted trunk, and their slews 1.39
+# times slow. The placement estimate of the clock stage, on M5 with its via
+# stacks, read them 29 ps late with a spread of 2.8 ps and slews 1.10 times
+# slow. This writes that estimate for the trunk nets alone, one file a
+# corner, for the route stage to read over its global-route estimate.
+proc clock_trunk_estimate {block prefix corners} {
+    set names [dict create]
+    foreach net [clock_gate_nets $block] {
+        dict set names [$net getName] 1
+    }
+    estimate_parasitics -placement -spef_file ${prefix}_all.spef
+    foreach corner $corners {
+        set source ${prefix}_all_$corner.spef
+        if {![file exists $source]} {
+            error "flow: the placement estimate wrote no $source"
+        }
+        set in [open $source]
+        set out [open ${prefix}_$corner.spef w]
+        set keep 1
+        set kept 0
+        while {[gets $in line] >= 0} {
+            if {[string match {\*D_NET *} $line]} {
+                set keep [dict exists $names [lindex $line 1]]
+                if {$keep} { incr kept }
+            }
+            if {$keep} {
+                puts $out $line
+            }
+        }
+        close $in
+        close $out
+        file delete $source
+        if {$kept != [dict size $names]} {
+            error "flow: $kept of [dict size $names] trunk nets in the placement estimate for $corner"
+        }
+    }
+    return [dict size $names]
+}
+
+# Global-route parasitics, with the trunk nets' from the placement estimate.
+# The timer drops every net's parasitics when it reads a SPEF file, so the
+# global-route estimate is written out and read back with the trunk nets'
+# parts replaced. Nets that a repair changes are estimated from the global
+# route.
+proc clock_trunk_parasitics {prefix corners} {
+    estimate_parasitics -global_routing -spef_file ${prefix}_grt.spef
+    foreach corner $corners {
+        set trunks [dict create]
+        set in [open ${prefix}_$corner.spef]
+        set name ""
+        while {[gets $in line] >= 0} {
+            if {[string match {\*D_NET *} $line]} {
+                set name [lindex $line 1]
+            }
+            if {$name ne ""} {
+                dict append trunks $name "$line\n"
+            }
+        }
+        close $in
+        set in [open ${prefix}_grt_$corner.spef]
+        set out [open ${prefix}_merged_$corner.spef w]
+        set replaced 0
+        set skip 0
+        while {[gets $in line] >= 0} {
+            if {[string match {\*D_NET *} $line]} {
+                set name [lindex $line 1]
+                set skip [dict exists $trunks $name]
+                if {$skip} {
+                    puts -nonewline $out [dict get $trunks $name]
+                    incr replaced
+                }
+            }
+            if {!$skip} {
+                puts $out $line
+            }
+        }
+        close $in
+        close $out
+        if {$replaced != [dict size $trunks]} {
+            error "flow: $replaced of [dict size $trunks] trunk nets found in the global-route estimate for $corner"
+        }
+        read_spef -corner $corner ${prefix}_merged_$corner.spef
+        file delete ${prefix}_grt_$corner.spef ${prefix}_merged_$corner.spef
+    }
+    est::set_parasitics_src global_routing
+}

@@ -5,6 +5,11 @@ flow_stage_begin global_route
 
 flow_read_kit $corners
 flow_read_db $build_dir/4_cts.odb
+# Trunk nets timed as in the clock stage until they are routed
+source flow/lib/clock_guides.tcl
+source $grade_dir/clock_layers.tcl
+set trunk_estimate $build_dir/5_trunk_estimate
+puts "flow: [clock_trunk_estimate [ord::get_db_block] $trunk_estimate $corners] trunk nets timed on the clock stage's estimate"
 # Global-route estimates with the extracted wires' capacitance
 flow_scale_wire_capacitance $wire_capacitance_scale
 # Inputs on clk are repaired for hold with a margin of their own (see the SDC)
@@ -48,7 +53,7 @@ if {$overflow > $route_overflow_left} {
 # missed break the slew limit, so the design is repaired before the timing.
 # Each repair is legalised and its moved nets routed again.
 set start [clock seconds]
-estimate_parasitics -global_routing
+clock_trunk_parasitics $trunk_estimate $corners
 # Port budgets count from the mean clock arrival, which grows with the
 # routed clock wires: read with the placement estimate, the inputs showed
 # hold misses of up to 23 ps that sign-off, reading the SDC on its own
@@ -65,7 +70,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_grt_congestion_design.rpt
 
-estimate_parasitics -global_routing
+clock_trunk_parasitics $trunk_estimate $corners
 # Margins from signoff-1, where the extracted wires cost the worst setup
 # path 31 ps against global route and left FF hold 2 ps short with a 5 ps
 # margin. With a 15 ps hold margin, 4,161 endpoints needed buffers and the
@@ -77,12 +82,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 check_placement -verbose
 puts "flow: repair on global route done in [expr {[clock seconds] - $start}] s"
 
-estimate_parasitics -global_routing
+clock_trunk_parasitics $trunk_estimate $corners
 flow_report 5_grt
 flow_clock_slew_report
 
 # Clock trunks on the clock layers
-source flow/lib/clock_guides.tcl
 puts "flow: [clock_gate_guides [ord::get_db_block]] clock trunk nets guided on M5 to M7"
 write_db $build_dir/5_grt.odb
 

@@ -150,14 +150,16 @@ puts "clock: $leaf_buffers leaf buffers for registers without a gate"
 # away and its clock pin 63 ps slow at SS, at the sinks' middle alone the
 # buffers of a region stand together and the next level's nets are short.
 # Region sizes are in sinks, by level. The first level's regions hold up to
-# 64 leaf cells, about 21 um square, dealt to nets of four: with regions of
-# 128 dealt to nets of eight (signoff-10), a first-level net ran up to 120 um
-# of wire to gates up to 41 um from its buffer, and once extracted its far
-# gate clock pins were 93 ps at SS. Above the third level the nets are long
-# across the die, and the last levels join pairs: a root net that joined the
-# four quarters (158 um of wire) gave their buffers 83 ps at SS.
-set trunk_fanouts {4 8 4 4 2}
-set trunk_regions {64 24 8 4 2}
+# 128 leaf cells, about 30 um square, dealt to nets of four: dealt to nets of
+# eight (signoff-10), a first-level net ran up to 120 um of wire to gates up
+# to 41 um from its buffer, and once extracted its far gate clock pins were
+# 93 ps at SS. Regions of 64 (trial-3) left first-level nets of 8 to 22 um,
+# too short to keep 90% of their wire on the trunk layers. The second and
+# third levels deal nets of four as well. Above the third level the nets are
+# long across the die, and the last levels join pairs: a root net that
+# joined the four quarters (158 um of wire) gave their buffers 83 ps at SS.
+set trunk_fanouts {4 4 4 4 2}
+set trunk_regions {128 24 8 4 2}
 set pin_caps {ICGx8DC 5.75 ICG 2.13 BUFx16f 2.26 BUFx12f 2.26 BUFx8 0.82 BUFx4 0.53}
 set wire_cap 0.2
 
@@ -278,6 +280,12 @@ foreach port {clk ring_clk} {
         set next {}
         set index 0
         foreach region [regions $sinks $region_limit] {
+            # A sink alone in its region goes up a level as it is: a buffer
+            # above it would sit on it with a net of no length
+            if {[llength $region] == 1} {
+                lappend next [lindex $region 0]
+                continue
+            }
             set ordered [bisection_order $region]
             set count [expr {([llength $ordered] + $trunk_fanout - 1) / $trunk_fanout}]
             for {set part 0} {$part < $count} {incr part} {
