@@ -145,10 +145,14 @@ puts "clock: $leaf_buffers leaf buffers for registers without a gate"
 # that joins neighbours is mostly pin access on M2 to M4. Each level above
 # them therefore interleaves: a region of sinks is ordered by bisection and
 # dealt out to its buffers in turn, so that the sinks of one net lie across
-# the whole region. Each buffer sits halfway between its sinks' middle and
-# its own part of the region: at the parts alone the farthest gate was 45 um
-# away and its clock pin 63 ps slow at SS, at the sinks' middle alone the
-# buffers of a region stand together and the next level's nets are short.
+# the whole region. A first-level buffer sits halfway between its sinks'
+# middle and its own part of the region: at the parts alone the farthest gate
+# of a net of eight was 45 um away and its clock pin 63 ps slow at SS, at the
+# sinks' middle alone the buffers of a region stand together and the next
+# level's nets are short. Buffers of the levels above sit at their parts:
+# halfway, second- and third-level nets of four came to 6 to 28 um, and
+# seven of them kept less than 90% of their wire on the trunk layers
+# (trial-4), while their slowest pins had 27 ps at SS.
 # Region sizes are in sinks, by level. The first level's regions hold up to
 # 128 leaf cells, about 30 um square, dealt to nets of four: dealt to nets of
 # eight (signoff-10), a first-level net ran up to 120 um of wire to gates up
@@ -160,6 +164,8 @@ puts "clock: $leaf_buffers leaf buffers for registers without a gate"
 # joined the four quarters (158 um of wire) gave their buffers 83 ps at SS.
 set trunk_fanouts {4 4 4 4 2}
 set trunk_regions {128 24 8 4 2}
+# Share of the way from the sinks' middle to the part's middle, by level
+set trunk_part_weights {0.5 1.0}
 set pin_caps {ICGx8DC 5.75 ICG 2.13 BUFx16f 2.26 BUFx12f 2.26 BUFx8 0.82 BUFx4 0.53}
 set wire_cap 0.2
 
@@ -276,6 +282,7 @@ foreach port {clk ring_clk} {
     while {[llength $sinks] > 1} {
         set region_limit [lindex $trunk_regions [expr {min($level, [llength $trunk_regions] - 1)}]]
         set trunk_fanout [lindex $trunk_fanouts [expr {min($level, [llength $trunk_fanouts] - 1)}]]
+        set part_weight [lindex $trunk_part_weights [expr {min($level, [llength $trunk_part_weights] - 1)}]]
         incr level
         set next {}
         set index 0
@@ -297,8 +304,8 @@ foreach port {clk ring_clk} {
                 set last [expr {($part + 1) * [llength $ordered] / $count - 1}]
                 lassign [entries_middle [lrange $ordered $first $last]] part_x part_y
                 lassign [entries_middle $members] member_x member_y
-                set x [expr {($part_x + $member_x) / 2}]
-                set y [expr {($part_y + $member_y) / 2}]
+                set x [expr {round($part_weight * $part_x + (1.0 - $part_weight) * $member_x)}]
+                set y [expr {round($part_weight * $part_y + (1.0 - $part_weight) * $member_y)}]
                 set name clock_trunk_${port}_${level}_$index
                 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [trunk_master [trunk_load $members $x $y]]] $name]
                 set net [odb::dbNet_create $block clock_trunk_net_${port}_${level}_$index]
