@@ -159,11 +159,15 @@ puts "clock: $leaf_buffers leaf buffers for registers without a gate"
 # to 41 um from its buffer, and once extracted its far gate clock pins were
 # 93 ps at SS. Regions of 64 (trial-3) left first-level nets of 8 to 22 um,
 # too short to keep 90% of their wire on the trunk layers. The second and
-# third levels deal nets of four as well. Above the third level the nets are
+# third levels deal nets of four as well, from regions of 64 and 16: the
+# first-level buffers of a region stand within its middle 15 um, and second-
+# level regions of 24 (trial-5) gave nets of 16 to 26 um, of which seven kept
+# less than 90% of their wire on the trunk layers, about 3 um of each being
+# pin access on M2 to M4. Above the third level the nets are
 # long across the die, and the last levels join pairs: a root net that
 # joined the four quarters (158 um of wire) gave their buffers 83 ps at SS.
 set trunk_fanouts {4 4 4 4 2}
-set trunk_regions {128 24 8 4 2}
+set trunk_regions {128 64 16 4 2}
 # Share of the way from the sinks' middle to the part's middle, by level
 set trunk_part_weights {0.5 1.0}
 set pin_caps {ICGx8DC 5.75 ICG 2.13 BUFx16f 2.26 BUFx12f 2.26 BUFx8 0.82 BUFx4 0.53}
