@@ -10,7 +10,7 @@ KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/5_swap.odb $(BUILD)/5_repair.odb $(BUILD)/5_eco.odb $(BUILD)/6_final.odb $(BUILD)/6_final.gds: override FLOW_THREADS = $(ROUTE_THREADS)
 
 # Global route and clock trunks, then the detailed route of every net
-ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/lib/route.tcl flow/lib/detail_route.tcl flow/lib/clock_guides.tcl $(FLOW_LIBRARY) constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
+ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/lib/route.tcl flow/lib/detail_route.tcl flow/lib/clock_guides.tcl flow/rtt/clock_wire.tcl $(FLOW_LIBRARY) constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
 $(STAMPS)/route.hash: FORCE | $(BUILD)/4_cts.odb
 	$(call stamp,$(ROUTE_INPUTS))
 

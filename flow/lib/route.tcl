@@ -8,6 +8,8 @@ flow_read_db $build_dir/4_cts.odb
 # Trunk nets timed as in the clock stage until they are routed
 source flow/lib/clock_guides.tcl
 source $grade_dir/clock_layers.tcl
+source flow/rtt/clock_wire.tcl
+clock_wire_rc
 set trunk_estimate $build_dir/5_trunk_estimate
 puts "flow: [clock_trunk_estimate [ord::get_db_block] $trunk_estimate $corners] trunk nets timed on the clock stage's estimate"
 # Global-route estimates with the extracted wires' capacitance

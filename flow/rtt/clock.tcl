@@ -1,7 +1,10 @@
 # Clock trees of rtt: clk from its west pin, ring_clk from its north pin
 
-# Trunks on M5 to M7, estimated at M5's resistance
+# Trunks on M5 to M7, estimated on M5 with the routed neighbours'
+# capacitance
 source $grade_dir/clock_layers.tcl
+source flow/rtt/clock_wire.tcl
+clock_wire_rc
 
 # The SRAM clock pins leave the net while the trunk is built, and join it
 # through leaf buffers of their own.
@@ -149,10 +152,13 @@ puts "clock: $leaf_buffers leaf buffers for registers without a gate"
 # middle and its own part of the region: at the parts alone the farthest gate
 # of a net of eight was 45 um away and its clock pin 63 ps slow at SS, at the
 # sinks' middle alone the buffers of a region stand together and the next
-# level's nets are short. Buffers of the levels above sit at their parts:
-# halfway, second- and third-level nets of four came to 6 to 28 um, and
-# seven of them kept less than 90% of their wire on the trunk layers
-# (trial-4), while their slowest pins had 27 ps at SS.
+# level's nets are short. Buffers of the levels above sit three quarters of
+# the way to their parts: halfway, second- and third-level nets of four came
+# to 6 to 28 um, and seven of them kept less than 90% of their wire on the
+# trunk layers (trial-4); at their parts, from the larger regions below
+# (trial-6), all nets passed but second- and third-level nets of 65 to 117 um
+# had their far pins at 45 ps at SS on the trunk alone, about 61 ps with the
+# neighbours' coupling counted as in clock_wire.tcl.
 # Region sizes are in sinks, by level. The first level's regions hold up to
 # 128 leaf cells, about 30 um square, dealt to nets of four: dealt to nets of
 # eight (signoff-10), a first-level net ran up to 120 um of wire to gates up
@@ -169,7 +175,7 @@ puts "clock: $leaf_buffers leaf buffers for registers without a gate"
 set trunk_fanouts {4 4 4 4 2}
 set trunk_regions {128 64 16 4 2}
 # Share of the way from the sinks' middle to the part's middle, by level
-set trunk_part_weights {0.5 1.0}
+set trunk_part_weights {0.5 0.75}
 set pin_caps {ICGx8DC 5.75 ICG 2.13 BUFx16f 2.26 BUFx12f 2.26 BUFx8 0.82 BUFx4 0.53}
 set wire_cap 0.2
 
