@@ -1,28 +1,12 @@
 # Repair stage on the routed database: slews, setup and hold on extracted
 # parasitics in rounds, each legalised, routed again where it changed and
-# extracted afresh.
-#
-# With REPAIR_STAGE=eco it is the hold and slew ECO in the chain to the GDS:
-# it starts from the threshold stage's database, whose wires are those of
-# the route stage, repairs slews and hold only (setup is the threshold
-# stage's), and writes 5_eco.odb, or the database it started from when
-# nothing needs repair.
+# extracted afresh
 source $::env(BLOCK_SETUP)
 source flow/lib/util.tcl
-set repair_name repair
-set repair_start $build_dir/5_route.odb
-set repair_moves {-setup -hold -setup_margin 5 -hold_margin 2}
-set rounds 3
-if {[info exists ::env(REPAIR_STAGE)] && $::env(REPAIR_STAGE) eq "eco"} {
-    set repair_name eco
-    set repair_start $build_dir/5_swap.odb
-    set repair_moves {-hold -hold_margin 2}
-    set rounds 2
-}
-flow_stage_begin $repair_name
+flow_stage_begin repair
 
 flow_read_kit $corners
-flow_read_db $repair_start
+flow_read_db $build_dir/5_route.odb
 set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 source $grade_dir/clock_layers.tcl
@@ -275,24 +259,20 @@ proc repair_windows {value window} {
 }
 
 repair_read_parasitics $build_dir/5_route.spef
-flow_report 5_${repair_name}_before
+flow_report 5_repair_before
 set figures [repair_figures]
 repair_report_figures "repair before" $figures
 set best_round 0
 set latest 0
 set best_left [dict get $figures left]
-set best_database $repair_start
+set best_database $build_dir/5_route.odb
 
 # Each round goes on while it gains. A round that ends worse than the best
 # so far is not kept: the stage writes the best round's database.
+set rounds 3
 set route_iterations 20
 set route_violations_left 50
 set markers_report $build_dir/reports/5_route_drc.rpt
-# In the chain to the GDS no round may leave a router marker that the route
-# stage did not
-if {$repair_name eq "eco"} {
-    set route_violations_left [expr {[file exists $markers_report] ? [repair_marker_count $markers_report] : 0}]
-}
 for {set round 1} {$round <= $rounds} {incr round} {
     if {[dict get $figures left] == 0} {
         puts "flow: repair round $round not needed, nothing left to repair"
@@ -309,7 +289,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_design -slew_margin 10 -cap_margin 10
     # Removing a buffer joins two routed nets, and the incremental global
     # router stopped with GRT-0703 on joining their routes
-    repair_timing {*}$repair_moves -max_utilization 75 -skip_buffer_removal
+    repair_timing -setup -hold -setup_margin 5 -hold_margin 2 -max_utilization 75 -skip_buffer_removal
 
     # Only new and resized cells move in legalisation
     set locked {}
@@ -408,7 +388,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # Detailed route of the nets without wires. Should a routed net still
     # stop it with DRT-1231, that net loses its wire too and the route runs
     # again.
-    set markers_report $build_dir/reports/5_${repair_name}_${round}_drc.rpt
+    set markers_report $build_dir/reports/5_repair_${round}_drc.rpt
     set start [clock seconds]
     for {set attempt 1} {1} {incr attempt} {
         set code [catch {
@@ -451,7 +431,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         error "flow: repair round $round ended with $violations routing violations"
     }
 
-    set database $build_dir/5_${repair_name}_$round.odb
+    set database $build_dir/5_repair_$round.odb
     write_db $database
     set start [clock seconds]
     repair_extract $database [file rootname $database].spef
@@ -475,14 +455,14 @@ if {$round > $rounds && [dict get $figures left] > 0} {
     puts "flow: repair stopped after $rounds rounds with violations left"
 }
 
-flow_report 5_$repair_name
+flow_report 5_repair
 flow_clock_slew_report
 if {$best_round == $latest} {
-    flow_stage_end 5_$repair_name.odb
+    flow_stage_end 5_repair.odb
 } else {
     # The last round made it worse, so the best one before it stands
     puts "flow: repair keeps round $best_round, reports above are of round $latest"
-    file copy -force $best_database $build_dir/5_$repair_name.odb
+    file copy -force $best_database $build_dir/5_repair.odb
     puts [format "flow: repair done in %.0f s, peak memory %s" \
         [expr {([clock milliseconds] - $stage_start) / 1000.0}] [flow_peak_memory]]
 }
