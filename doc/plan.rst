@@ -503,8 +503,18 @@ with M2 to M4 blocked outside their pin tiles. Its last variant passed
 the trunk check on all 211 nets, the lowest at 92.4%. On the extracted
 wires, though, its first-level nets, up to 41 um in radius on M5 and M6 at
 the default width, brought gate clock pins to 93 ps at SS, and the gates'
-extra delay left FF hold 12 ps short. The tree builder's tree above therefore ships, and
-``runs/closure-3.rst`` records the fourth structure with what limits it.
+extra delay left FF hold 12 ps short. Its closure (``runs/closure-4.rst``)
+traced those pins to the route of the first-level nets, a spanning tree of
+their pin tiles that reached the far gates through their neighbours, and
+not to the layers' resistance. First-level nets of four from regions of
+128 leaf cells, trunk guides grown from the driver, a ``BUFx16f`` port
+buffer and pairs at the top brought every clock-network input within 60 ps
+at SS (51.7 ps, run ``signoff-13``), but at the top of the small
+``ring_clk`` tree a third-level net of three pins in 9.6 um fell to 87.3%
+on M5 to M7 when the detailed route of the other nets moved half a micron
+of it to M4. The tree builder's tree above therefore ships, and
+``runs/closure-3.rst`` and ``runs/closure-4.rst`` record the fourth
+structure with what limits it.
 
 In that first tree the 40 delay buffers held the registers' tree back to
 the depth of the gates' tree with its buffers below every gate, which is
@@ -743,6 +753,18 @@ median agrees to 0.1 ps (1.30 made it 19 ps pessimistic). The worst paths
 stay about 50 ps optimistic, mostly in their clocks: the extracted clock
 reached the worst path's launching register 10 ps later than estimated.
 The route stage keeps its 35 ps setup margin for that.
+
+The clock stage estimates clock wires on M5 at the kit's figures, which
+suits the shipped tree, whose clock nets are short. The interleaved trunk
+of ``runs/closure-4.rst`` has nets of up to 100 um on M5 and M6, and there
+the routed neighbours add to the trunk's capacitance: extracted with every
+net and with the trunk alone, the 40 slowest trunk inputs of ``signoff-10``
+differed by 1.35 times in slew. With M5's capacitance scaled by that
+figure for the clock, the clock stage read the 20 slowest trunk inputs of
+``signoff-13`` at 0.91 of their extracted slew (0.77 to 1.09), and the
+registers' clock arrivals 5.2 ps late on average (standard deviation
+7.9 ps); on ``signoff-10``'s tree the kit's figures had read 0.64 and
+11.8 ps early.
 
 Hold agrees within 1 ps in the median, except on the inputs on ``clk``,
 which read 10 to 13 ps better on the estimate: their reference is the mean

@@ -96,6 +96,22 @@ signoff-10          95f9bb3   sign-off        +16.0     0.0        -11.8 FF  0  
 views-1             32b3e2c   views           n/a       n/a        n/a       n/a       n/a    n/a
 ci-12               4a66d95   placement       0.0       0.0        +9.0      n/a       n/a    12,290 (62%)
 ci-13               1b70048   placement       0.0       0.0        +9.0      n/a       n/a    12,290 (62%)
+corr-2              95f9bb3   probe           n/a       n/a        n/a       n/a       n/a    n/a
+probe-2             95f9bb3   probe           n/a       n/a        n/a       n/a       n/a    n/a
+corr-3              95f9bb3   probe           n/a       n/a        n/a       n/a       n/a    n/a
+trial-3             ec108b2   clock route     n/a       n/a        n/a       n/a       n/a    n/a
+trial-4             2bae033   clock route     n/a       n/a        n/a       n/a       n/a    n/a
+eco-1               020c2f3   ECO rounds      +16.1     n/a        +2.2 FF   n/a       0      n/a
+trial-5             89985b4   clock route     n/a       n/a        n/a       n/a       n/a    n/a
+signoff-11          89985b4   stopped         n/a       n/a        n/a       n/a       n/a    n/a
+trial-6             509ac3d   clock route     n/a       n/a        n/a       n/a       n/a    n/a
+trial-7             42970a7   clock route     n/a       n/a        n/a       n/a       144    n/a
+signoff-12          509ac3d   stopped         n/a       n/a        n/a       0         n/a    n/a
+signoff-13          42970a7   sign-off        +6.7      0.0        +2.1 FF   0         0      13,342 (67.6%)
+probe-3             42970a7   probe           n/a       n/a        n/a       n/a       16     n/a
+probe-4             42970a7   probe           n/a       n/a        n/a       n/a       n/a    n/a
+ci-14               42970a7   placement       0.0       0.0        +9.0      n/a       n/a    12,290 (62%)
+ci-15               c2c8338   placement       0.0       0.0        +9.0      n/a       n/a    12,290 (62%)
 ==================  ========  ==============  ========  =========  ========  ========  =====  =================
 
 ``*`` ``cts-3`` and the global routes on its database used the flow of
@@ -192,6 +208,47 @@ new pending list, four threads for each part, in 12.2 minutes, and
 ``ci-13`` the same on ``1b70048``, the records of release 1.2 with the
 pending list's final wording, in 11.4 minutes.
 
+The rows from ``corr-2`` on cover the closure of the interleaved trunk
+(``closure-4.rst``). ``corr-2`` is a probe of ``signoff-10``'s final
+database: the clock stage's placement estimate of the trunk, with the
+kit's and with scaled wire figures, against the sign-off's extraction,
+slew and arrival at every clock-network input at SS. ``probe-2`` reads the
+same database in a session of the sign-off's timer with its effective SDC
+to see which clock pins its slew check holds. ``corr-3`` extracts that
+database a second time with every wire but the trunk's removed. ``trial-3``
+to ``trial-7`` are each the clock stage of their commit on ``signoff-10``'s
+placement, then a clock-only trial route: global route with the route
+stage's settings, the trunk nets detailed-routed alone with the route
+stage's trunk pass, extraction with the kit's rules and timing at SS.
+``trial-7`` was routed (144 router markers on the trunk alone) but the
+machine stopped before its extraction was read. ``eco-1`` is the ECO stage
+of ``020c2f3`` on ``signoff-10``'s threshold database, five threads, two
+rounds in 44 minutes: its WNS and FF hold are the stage's own on its last
+extraction, and no router marker is left. ``signoff-11`` is ``make
+signoff`` on a clean clone of ``89985b4``, stopped in its detailed route
+once ``trial-5`` had shown seven trunk nets under 90%.
+``signoff-12`` and ``signoff-13`` are ``make signoff`` on clean clones of
+their commits beside the locked limits, side by side at six and eight
+threads. ``signoff-12`` was stopped in its detailed route once
+``signoff-13``'s trunk pass, extracted alone, had shown the same slowest
+trunk input as ``trial-6``; its overflow is its global route's.
+``signoff-13`` was cut at 4 hours 52 minutes in its ECO stage's second
+round, which had found nothing to edit; the final stage, the GDS, the
+sign-off and the own checks were then run by hand in the same clone from
+the first round's database, which the stage would have kept
+(``closure-4.rst``). Its figures are the sign-off's, which ended in
+``SIGNOFF FAIL`` on one data pin over 120 ps at SS; its own trunk check
+failed on one net of 436 (87.3%).
+``probe-3`` routes ``signoff-13``'s one failing trunk
+net again on its own guides in the routed database (six threads), to see
+whether a scripted trunk ECO restores it. ``probe-4`` is ``signoff run
+--only electrical`` (``signoff`` 1.6d) on a copy of ``signoff-13``'s final
+database whose ``clk`` port buffer is a ``BUFx2``, to try the pending tool
+row ``clock_slew_ss`` again. ``ci-14`` and ``ci-15`` are the
+CI command on clean clones of ``42970a7`` and ``c2c8338``, three threads
+for each part beside ``signoff-13``, in 17.4 and 21.5 minutes; the
+placement figures are the flow's.
+
 Records:
 
 - ``synth-1.rst``: the first synthesis and the choice of ``HANDLERS``
@@ -209,6 +266,10 @@ Records:
   traced each to its cause, and the closing run ``signoff-7``
 - ``closure-3.rst``: the fourth clock-tree structure, its trials and the
   runs that show why it is not released
+- ``closure-4.rst``: the closure of the fourth structure for release 1.3,
+  its probes, trials and runs, and why it is not released
+- ``signoff-13.txt``: excerpts of ``signoff-13``'s sign-off, own checks and
+  trunk and clock-transition reports
 - ``trunk_layers.rpt``: the clock-trunk layer report of ``signoff-7``'s
   final database, from the check of ``32b3e2c``
 - ``signoff.csv``: the main figures of ``signoff-7``, written by

@@ -1,0 +1,378 @@
+=====================================================
+closure-4: the interleaved trunk, closed
+=====================================================
+
+``closure-3.rst`` left the fourth tree structure (``95f9bb3``, run
+``signoff-10``) meeting the trunk target on all 211 trunk nets but failing
+the sign-off on FF hold (-11.8 ps, 65 endpoints) and four data slews, with
+24 clock-network inputs over 60 ps at SS (worst 92.8 ps). This record keeps
+that structure (interleaved levels, leaf buffers as peers of the gates, the
+trunk routed first) and follows the five items that stood against it: the
+wire model of the trunk, a load-bounded first level, FF hold, the data
+slews and the clock limit at SS. Its rows in ``runs.rst`` are ``corr-2``,
+``probe-2``, ``trial-3`` to ``trial-6``, ``eco-1`` and the whole runs
+named below.
+
+All figures at SS are at 0.63 V and 100 C with the grade's derates. Probe
+scripts that read databases, as in ``closure-3.rst``, are not committed;
+what they read and how is said where their figures appear.
+
+The clock limit at SS
+=====================
+
+``signoff-10``'s flow reported 24 of 8,625 clock-network inputs over 60 ps
+at SS, while the sign-off's electrical check named only four data pins. The
+SDC sets the limit (``set_max_transition -clock_path 60`` on ``clk`` and
+``ring_clk``, in the effective SDC that the sign-off writes), and the
+sign-off's own timer, on its own extraction of ``signoff-10``'s final
+database, gives the slowest gate clock pin 92.8 ps, as the flow did. Read
+back in a session of the same timer with the sign-off's effective SDC
+(``probe-2``), its slew check lists the same four data pins and no clock
+pin; with the clock-path limit lowered to 30 ps it still lists none. The
+sign-off's clock check holds only the registers' clock pins, at the typical
+corner (32.7 ps in ``signoff-10``). So the command does not hold the clock
+network to the SDC's clock-path limit at SS.
+
+``signoff/pending`` therefore has a row ``clock_slew_ss`` whose reason
+starts with ``tool:``, and an own check stands in within ``make signoff``:
+``make check-clock-slew`` (``checks/clock_slew.tcl``) times the final
+database at SS alone on its extracted parasitics and walks every input of
+the clock network from the two clock ports, through the trunk buffers and
+the gates, to the registers' and SRAMs' clock pins; every one must be at
+most the grade's 60 ps. Its bad input is a copy of the final database with
+the first buffer below the ``clk`` port made a ``BUFx2``, read with the same
+parasitics. On ``signoff-7``'s database it passes (9,461 inputs, slowest
+48.0 ps, the figure of ``views-1``) and refuses the bad copy (67.8 ps at
+the root's input); on ``signoff-10``'s it fails with 24 inputs over,
+slowest 92.8 ps.
+
+The tool row was tried again with ``signoff`` 1.6d (``probe-4``): on a copy
+of ``signoff-13``'s final database with the ``clk`` port buffer made a
+``BUFx2``, whose load, the root buffer's input, the own check reads at
+72.5 ps at SS, ``signoff run --only electrical`` listed one pin over its
+limit, the data pin ``_37642_/A1`` at 130.3 ps, and no clock pin. The row
+stays.
+
+The wire model of the trunk
+===========================
+
+``corr-2`` timed ``signoff-10``'s final database three ways at SS, the
+sign-off's extraction, the clock stage's placement estimate (``set_wire_rc
+-clock`` on M5, with the kit's via resistances), and the placement estimate
+with the clock wire's resistance and capacitance scaled. Over the 20
+slowest trunk-net inputs, the estimate read 0.64 of the extracted slew
+(0.45 to 0.95), and over the first-level sinks its arrivals were 11.8 ps
+early on average with a standard deviation of 9.2 ps, so that the clock
+stage sized the tree and repaired hold on a skew that was not there.
+
+Where the 40 ps came from, on ``clock_trunk_net_clk_1_159`` (one
+``BUFx16f``, eight gates):
+
+- Layer resistance is not it. The extraction's resistance per micron
+  matches the kit's figures: the root net, 146 um on M5 and 11 um on M6
+  with five pins, extracts at 3.36 kOhm, 19.6 Ohm/um on M5 against the
+  kit's 19.3 once the via stacks are taken off.
+- The route is. The net has 102.9 um of wire (55.3 um on M5, 46.3 um on
+  M6) against a placement estimate that builds a Steiner tree from the
+  driver. Its guides were a spanning tree of the pin tiles by Prim, which
+  reached the far gates through their neighbours: the far gate is 2.02 kOhm
+  from the driver along the wire (2.34 kOhm in the whole net), and the net
+  carries 17.7 fF of wire besides eight clock-gate pins.
+- A uniform scale cannot stand in for that: with the clock wire's
+  resistance and capacitance both 1.4 times the kit's, the 20 slowest
+  inputs read 0.69 of the extracted slew (0.55 to 0.98) while the mean
+  arrival went 10 ps late; at 1.6 times, 0.79 (0.62 to 1.18) and 34 ps
+  late.
+
+The trunk was therefore changed so that its nets are short and their
+route follows the estimate's shape, and the model was measured again on a
+clock-only trial route of each tree: the clock stage's database, routed
+globally with the route stage's settings, then its trunk nets detailed-
+routed alone with the route stage's trunk pass (M2 to M4 blocked outside
+their pin tiles), extracted with the kit's rules and timed at SS. The
+guides now grow from the driver's tile, each tile joining where its
+distance plus half its path back to the driver is least (Prim and
+Dijkstra), so far pins hang off short paths. On ``trial-5`` the clock
+stage's estimate reads the 20 slowest trunk inputs at 1.02 of the
+extracted slew (0.90 to 1.16), and the first-level sinks' arrivals with a
+standard deviation of 3.8 ps about a mean 25 ps late.
+
+A trial's trunk has no neighbouring wires, which the final database adds.
+``corr-3`` measured what they add: ``signoff-10``'s final database
+extracted twice, once as routed and once with every wire but the trunk's
+removed, gave its 40 slowest trunk inputs 1.35 times the slew with every
+net (1.23 to 1.92; 1.20 on average over the inputs above 30 ps). The clock
+stage and the route stage therefore estimate the trunk on M5 with the
+kit's resistance and 1.35 times its capacitance (``flow/rtt/clock_wire.tcl``,
+from ``42970a7``), and the trial figures below are of the trunk alone: the
+whole runs' extraction judges the model with its neighbours.
+
+The route stage had its own model: the global router takes a net into a
+clock gate for a leaf net and routes it among the signals on M2 to M7, and
+the trunk guides come only after the repair. On ``trial-3``'s clock
+database its estimate read the first-level sinks 53 ps late with a standard
+deviation of 10.5 ps, and their slews 1.39 times slow. The route stage now
+writes the clock stage's estimate of the trunk nets before it scales the
+signal layers' capacitance, and reads it over every global-route estimate
+(``clock_trunk_parasitics`` in ``flow/lib/clock_guides.tcl``), so both
+stages time the trunk alike. On the same clock database, with the repair
+not yet run, this moved FF hold from -16.7 ps (total -682 ps) to -14.2 ps
+(total -201 ps).
+
+Load-bounded first level
+========================
+
+Trials of the tree, each one clock stage on ``signoff-10``'s placement
+followed by the clock-only trial route above. Clock-input slews are the
+slowest trunk-net input at SS on the trial's extraction; the model is the
+clock stage's estimate over the 20 slowest; the arrival figures are the
+clock stage's estimate at the ``clk`` registers (mean, and the 1st and
+99th percentiles about it); hold buffers are the clock stage's.
+
+==============  ==================================  ========  ===========  ====================  ======  =========
+Run             Tree                                Trunk     Slowest      Model, 20 slowest     Mean    Hold
+                                                    nets      input (ps)   (estimate/extracted)  (ps)    buffers
+==============  ==================================  ========  ===========  ====================  ======  =========
+``signoff-10``  nets of 8, 8, 4, 8, regions of 128  211       92.8 final   0.64 (0.45-0.95)      271     1,815
+``trial-3``     nets of 4, 8, 4, 4, 2; regions 64   408       33.4         1.05 (0.99-1.19)      311     7,203
+``trial-4``     nets of 4 to the fourth level;      442       32.2         1.01 (0.92-1.17)      298     4,432
+                regions 128, 24, 8
+``trial-5``     as ``trial-4``, upper buffers at    442       32.4         1.02 (0.90-1.16)      302     7,313
+                their parts
+``trial-6``     regions 128, 64, 16                 436       45.4         1.08 (0.95-1.43)      311     2,972
+``trial-7``     as ``trial-6``, upper buffers 3/4   --        not read     not read              not     3,174
+                of the way to their parts; trunk                                                   read
+                estimate with coupling
+==============  ==================================  ========  ===========  ====================  ======  =========
+
+Trunk shares of the trial routes, with the trunk check's table:
+
+==============  =====  ======  ======  ======  ======  ======  =================================
+Route           Nets   < 80%   80-90%  90-95%  95-99%  >= 99%  Failing nets
+==============  =====  ======  ======  ======  ======  ======  =================================
+``signoff-10``  211    0       0       5       182     24      none
+``trial-3``     408    2       10      56      294     46      two of no length, 10 of 8 to 34 um
+``trial-4``     442    1       8       31      310     92      second- and third-level, 6 to 28 um
+``trial-5``     442    0       8       25      321     88      seven second-level, 16 to 26 um
+``trial-6``     436    0       0       9       327     100     none (lowest 91.4%)
+``trial-7``     --     --      --      --      --      --      not read: routed (144 markers), then the machine stopped
+==============  =====  ======  ======  ======  ======  ======  =================================
+
+- First level. Nets of four from regions of 64 leaf cells (``trial-3``)
+  brought the slowest input from 92.8 to 33.4 ps, but left first-level nets
+  of 8 to 22 um; every trunk pin keeps about 0.3 to 0.5 um of pin access on
+  M2 to M4, so such nets fall under 90%. Regions of 128 (``trial-4``) keep
+  the first-level nets long enough (one of 304 under 90%, at 89.5%) with
+  the slowest input at 32.2 ps, a third of ``signoff-10``'s.
+- Top. ``signoff-10``'s root net joined the four quarters of the die with
+  158 um of wire and gave their buffers 82.8 ps at SS; the last levels now
+  join pairs, and the slowest input above the third level is 30.8 ps. The
+  SDC's port driver, a ``BUFx4``, drove the 59 um from the west pin to the
+  root (63.8 ps at the root's input); a ``BUFx16f`` port buffer 12 um inside
+  the edge now drives it (under 20 ps in the trials). A region of one
+  sink no longer gets a buffer of its own (``trial-3``'s two nets of no
+  length).
+- Upper levels. Second- and third-level nets of four from regions of 24 and
+  8 were 6 to 28 um long, with about 3 um each of pin access on M2 to M4:
+  placing their buffers at their parts rather than halfway (``trial-5``)
+  lengthened the third level but left seven second-level nets under 90%,
+  because the first-level buffers of a region stand within its middle
+  15 um. ``trial-6`` deals the second level from regions of 64 and the third
+  from 16, so that each net spans two first-level regions.
+- Double-width trunk wires were not needed: the slowest trunk input of the
+  trials is about half the limit on single-width wires.
+
+Gates are sized by their register count as before; with every gate's clock
+input now under 35 ps in the trials, gates of neighbouring registers see
+nearly the same input slew.
+
+FF hold at its cause
+====================
+
+The misses of ``signoff-8`` and ``signoff-10`` were scan shifts across gates
+whose own clock inputs were slow (a gate at 92.8 ps input slew switches in
+57 ps against about 30 ps), and a hold repair on a trunk model 40 ps kind.
+Both causes are gone in the trials above (no gate input over 35 ps, and the
+clock and route stages time the trunk as extracted). What is left after the
+route stage is repaired on the extracted wires in the chain to the GDS:
+``make eco`` (``flow/lib/repair.tcl`` with ``REPAIR_STAGE=eco``) takes the
+threshold stage's database and its extraction, inserts hold buffers and
+repairs slews only, legalises only the new and resized cells, routes again
+the nets that changed, extracts afresh, and goes on for up to two rounds
+while it gains; a round may leave no router marker that the route stage did
+not, and the final stage reads its database.
+
+``eco-1`` is that stage on ``signoff-10``'s threshold database, five
+threads: its first round added 118 hold buffers and rerouted 264 nets (1,215
+s), taking FF hold from -11.8 to +2.1 ps and setup from +16.0 to +16.1 ps,
+but the nets that the hold buffers split were routed again partly on M3 and
+M4 (one 80 um net with 56.6 um on M3), and 17 pins went over 120 ps. Its
+second round resized and buffered those (6 cells, 20 nets, 1,349 s) to none
+over, FF hold +2.2 ps, no router marker. Each round's detailed route takes
+about 18 minutes however few nets change, most of it in pin access and the
+first two passes over the whole die.
+
+Data slews
+==========
+
+``signoff-10``'s four pins over 120 ps are on one net, ``net17436``: a
+placement-stage repair buffer (``place17760``, ``BUFx2``, already SLVT from
+the threshold stage) at (61.6, 116.6) um drives a scan input beside it and
+two ``OA222`` inputs 35 and 46 um up the central strip. The route took 105
+um (M5 34.1, M7 31.9, M6 28.8, M4 9.1, M3 1.3) for a farthest pin 47 um
+away, a detour that the global-route estimate of the route stage's repair
+did not see. ``signoff-8``'s 27 pins are on eight nets of the same kind,
+seven of them driven by placement-stage repair buffers (``BUFx2`` to
+``BUFx5``) and one by an ``AND2x6``, each routed 1.3 to 3.3 times the
+distance to its farthest pin (``net15220``: 204.7 um of wire for a pin
+62.7 um away). The cause is the detailed router's detours, which appear only
+on the routed wires, so they are repaired there: the ECO stage's slew repair
+on the extracted parasitics (in ``eco-1``, ``net17436``'s driver was resized
+in the first round, and the 17 pins that the round's own reroutes made slow
+were fixed in the second).
+
+In ``signoff-13`` the ECO stage's first round repaired 13 nets over the
+limit, and one pin stayed over: ``_37642_/A1`` at 130.3 ps at SS in the
+sign-off, on ``net19198``, again a placement-stage repair buffer
+(``place19522``, ``BUFx3``, SLVT) at (45.3, 154.4) um that drives an
+``AND5x1`` beside it and an ``AO222x2`` 47.5 um down the central strip. The
+second round found it still over and made no edit, so the slew repair on
+the extracted wires does not reach every such net; a buffer at the far
+load, or the placement repair's buffers kept off nets that cross the
+strip, is the next step.
+
+Whole runs
+==========
+
+``signoff-11`` (``89985b4``) was stopped in its detailed route once
+``trial-5`` had shown seven trunk nets under 90%. ``signoff-12``
+(``509ac3d``, six threads) and ``signoff-13`` (``42970a7``, eight threads)
+were started side by side on clean clones beside the locked limits.
+Both trunk passes met the target on the trunk alone (lowest 91.4% and
+90.4%), and ``signoff-13``'s trunk, extracted alone from its trunk-pass
+database, had its slowest input at 45.4 ps, the figure of ``trial-6``: the
+upper buffers three quarters of the way to their parts did not shorten the
+far paths of the longest second-level nets. ``signoff-12`` was therefore
+stopped in its detailed route, and ``signoff-13`` went on alone.
+
+``signoff-13`` stage by stage:
+
+- Clock stage: 3,174 hold buffers; the slowest clock-network input on the
+  clock stage's estimate 49.7 ps (a first-level buffer's input on the
+  second-level net ``clock_trunk_net_clk_2_76``).
+- Route stage: global route without overflow; the repair on the
+  global-route estimate took 31 minutes (1,635 buffers on 866 nets for the
+  slew limit, then setup and hold), and the stage 60 minutes. The trunk
+  pass left all 436 trunk nets at 90% or more (lowest 90.4%). The detailed
+  route of every other net took 126 minutes at eight threads, from 23,149
+  markers after its first pass to 24 after its 20th, within the 50 that
+  the stage leaves to the ECO stage.
+- On the routed wires, extracted (``5_route.spef``): 8,850 clock-network
+  inputs at SS, the slowest 51.7 ps (``clock_trunk_clk_1_272/A`` on
+  ``clock_trunk_net_clk_2_76``, 95 um of wire to four sinks, the farthest
+  59 um from its ``BUFx16f``), none over 60 ps. With every net routed the
+  20 slowest trunk inputs are 1.27 times as slow as on the trunk alone; the
+  clock stage's estimate with the coupling of ``clock_wire.tcl`` reads them
+  at 0.91 of the extracted slew (0.77 to 1.09), against 0.64 in
+  ``signoff-10``, and the registers' and SRAMs' clock arrivals 5.2 ps late
+  on average with a standard deviation of 7.9 ps (``signoff-10``: 11.8 ps
+  early, 9.2 ps).
+- The trunk check on the routed database fails on one net of 436:
+  ``clock_trunk_net_ring_clk_3_0``, ``ring_clk``'s third-level net, three
+  pins in 9.6 um, at 87.3% (M5 7.25 um, M6 1.15, M4 1.04, M3 0.18). The
+  trunk pass had left it at 91.8% (M6 1.73, M4 0.62): the detailed route of
+  the other nets rerouted about half a micron of it beside a pin from M6 to
+  M4. ``ring_clk_2_1``, the next shortest (10.9 um), kept 91.9%.
+- ECO stage: before it, setup +7.0 ps, FF hold -7.3 ps (total -28.5 ps)
+  and 3 data pins over 120 ps, on the threshold stage's extraction. Its
+  first round inserted 12 buffers on 13 nets over the slew limit and 35
+  hold buffers, and routed 144 nets again: that detailed route took 77
+  minutes, from 883 markers after its first pass to none, and left setup
+  +6.7 ps, FF hold +2.1 ps and one data pin over 120 ps. Its second round
+  found nothing to edit and was routing five nets at router-window edges
+  again when the run was cut, at 4 hours 52 minutes: a round that gains
+  nothing is not kept, so the stage would have written the first round's
+  database. The final stage, the GDS, the sign-off and the own checks were
+  then run by hand in the same clone from that database.
+- Sign-off, in 33 minutes::
+
+      SIGNOFF FAIL rtt (not signed off): 27 passed; failed: electrical;
+          not applicable: frozen, antenna, rebuilt, levels, faults, record
+      fail slew/func/SS: 1 pins over; worst _37642_/A1 0.1303 ns (at most 0.12)
+      fail slew/shift/SS: 1 pins over; worst _37642_/A1 0.1303 ns (at most 0.12)
+
+  Slack passes in both modes at every corner (setup +6.7 ps, FF hold
+  +2.1 ps, SS hold +20.2 ps), and so do the clocks, routing (no router
+  marker), DRC, IR drop (1.33%) and the lock. Of the own checks, Vt mix (SLVT 2.2%), clock transitions at SS
+  (8,850 inputs, slowest 51.7 ps), four-state reset simulation, floorplan
+  and scan shift pass, and the trunk check fails on the one net above.
+  Excerpts are in ``runs/signoff-13.txt``.
+
+==============================  ==================  ==================  ==================
+Figure                          ``signoff-7``       ``signoff-10``      ``signoff-13``
+==============================  ==================  ==================  ==================
+setup, func SS                  +10.6 ps            +16.0 ps            +6.7 ps
+hold, FF                        +0.27 ps            -11.8 ps (65)       +2.1 ps
+hold, SS                        +17.2 ps            +14.2 ps            +20.2 ps
+data pins over 120 ps, SS       0                   4 (worst 137.9 ps)  1 (130.3 ps)
+register clock pins, TT         32.7 ps             32.7 ps             33.2 ps
+clock network inputs, SS        48.0 ps (views)     92.8 ps (flow)      51.7 ps (own check)
+clock skew                      63.0 ps             75.5 ps             58.9 ps
+mean clock arrival, SS          269 ps              262 ps              301 ps
+port skew (limit 50 ps)         23.9 ps             32.0 ps             26.9 ps
+clock power, workload at TT     7.90 mW             7.02 mW             8.98 mW
+power, workload at TT           88.5 mW             n/a                 89.6 mW
+trunk nets under 90%            412 of 493          0 of 211            1 of 436
+router markers                  0                   0                   0
+cells after routing             42,253              45,299              45,297
+clock stage hold buffers        n/a                 1,815               3,174
+ECO rounds kept                 none                none                1
+==============================  ==================  ==================  ==================
+
+Against ``signoff-10`` the closure removed the slow gate clock pins (92.8
+to 51.7 ps) and the FF hold miss (-11.8 to +2.1 ps, with the skew 75.5 to
+58.9 ps), kept the port skew within the limit, and left three data pins
+fewer over the limit; it cost 9.3 ps of setup against ``signoff-10`` and
+3.9 ps against ``signoff-7``, 32 ps of mean latency (the pairs at the top
+add a level), and the clock power that ``signoff-10`` had saved (more
+levels and leaf buffers, 8.98 against 7.90 mW). The sign-off's worst
+setup path in ``signoff-13`` runs from the ring table port's
+``config_index[4]`` to the ``fan_in_value[2]`` register; this record does
+not trace it further.
+
+What limits the structure
+=========================
+
+- The top of the small ``ring_clk`` tree. Its second- and third-level nets
+  join two or three buffers within about 10 um, so that each pin's 0.3 to
+  0.5 um of access on M2 to M4 leaves them a few tenths of a micron above
+  or below 90%, and any reroute near a pin decides the check. A trunk net
+  of less than about 4 um of wire a pin should hand its sinks to the level
+  above, as a region of one sink does; and the trunk wires should stay
+  fixed while the other nets are routed, so that the detailed route cannot
+  move them (the trunk nets as special nets in that route, their wires
+  then obstacles to the others).
+- The second-level nets of four from regions of 64 are 22 to 95 um long,
+  and the slowest input, 51.7 ps at SS, leaves 8 ps to the limit; the
+  kit's M5 admits no double width (its width table steps from 0.024 to
+  0.12 um), so a wider trunk wire takes five tracks and more spacing.
+- Run time: the route stage and the detailed route took three hours at
+  eight threads, against 43 minutes of detailed route in ``signoff-7``.
+- A reroute in place does not restore a short trunk net: ``probe-3``
+  routed ``clock_trunk_net_ring_clk_3_0`` again on its own guides among the
+  routed nets of ``signoff-13`` (90 minutes at six threads, 16 markers left
+  of the route stage's 24) and it came back at 84.7%, with 1.28 um on M4.
+  Only the trunk pass, with the other nets held back and M2 to M4 blocked,
+  gave it 91.8%.
+
+Release
+=======
+
+No run of this closure signed off with every own check passing, so release
+1.2 (commit ``32b3e2c``, run ``signoff-7``) stays the release, and the flow
+keeps the tree of ``signoff-7``: commit ``c2c8338`` brings back the stage
+inputs of release 1.2, and the closure's flow stays in the history at
+``42970a7``. What stays from this closure is the clock-slew own check with
+its pending tool row (it passes on ``signoff-7``'s final database, slowest
+48.0 ps), and this record. The trunk row in ``signoff/pending`` gives
+``signoff-13``'s figure as the best one.

@@ -25,13 +25,17 @@ built run `signoff-7`, one `make signoff` from a clean checkout beside the
 locked limits. Between them lie the commits of a fourth clock-tree
 structure and the commit that takes it out again, which together add only a
 clock-transition report to the hand-off views and two lines to the trunk
-check's report. The commits after `32b3e2c` change only documents, run
-records and the pending list, so `signoff-7` is the release run and every figure below comes from
+check's report. After `32b3e2c` the commits of the structure's closure
+change the flow, and `c2c8338` brings back every stage input of
+`32b3e2c`; what stays of them is the own clock-transition check (with its
+bad input and a pending tool row), documents and run records. So
+`signoff-7` is the release run and every figure below comes from
 it unless the table names another run of
 `runs/runs.rst`. The hand-off views and the integration notes come from
 `make views` on `signoff-7`'s final database (run `views-1`). A fourth
-clock-tree structure met the trunk target but not the timing, and is not
-released (see Status). Timing is the sign-off command's on extracted
+clock-tree structure met the trunk target but not the timing, and its
+closure met the timing limits of the clock but missed the trunk target on
+one net; neither is released (see Status). Timing is the sign-off command's on extracted
 parasitics: SS (0.63 V, 100 C) for setup and hold, FF for hold, with the
 grade's derates (late cell 1.09, early 0.95, nets 5%, SRAM instances 1.20
 and 0.90). Figures that rest on the typical-only SRAM views are estimates.
@@ -40,14 +44,16 @@ Signed off: `signoff-7` ends in `SIGNOFF PASS rtt: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record`, with the
 lock judged and passing. Of the own checks, Vt mix, four-state reset
 simulation, floorplan and scan shift pass; the clock-trunk layer check
-fails and is listed in `signoff/pending` (see Status).
+fails and is listed in `signoff/pending` (see Status). The clock-transition
+check, added after that run, passes on its final database (9,461 inputs,
+slowest 48.0 ps at SS).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | setup at 1.0 GHz, SS, OCV, aging, 30 ps uncertainty | WNS >= 0 | +10.6 ps in func (dequeue issue to a head pointer gate's enable), shift +660.8 ps | `signoff-7` |
 | hold at SS and FF, 10 ps uncertainty | >= 0 | +0.27 ps at FF, +17.2 ps at SS, both modes | `signoff-7` |
-| maximum transition | 60 ps clock, 120 ps data, at SS | clock network 48.0 ps at SS (slowest input, a tree buffer; registers 47.5 ps), 32.7 ps at the registers at TT in sign-off; data 116.9 ps at SS, none over | `signoff-7`, clock at SS from `views-1` |
-| clock trunks | >= 90% of each clock net above the last buffer level on M5 to M7 | 81 of 493 trunk nets pass (shortest passing 3.69 um, longest failing 49.55 um); report `runs/trunk_layers.rpt`; the fourth structure, not released, 211 of 211 (lowest 92.4%) | `signoff-7`; `signoff-10` |
+| maximum transition | 60 ps clock, 120 ps data, at SS | clock network 48.0 ps at SS (slowest of 9,461 inputs, a tree buffer; registers 47.5 ps), 32.7 ps at the registers at TT in sign-off; data 116.9 ps at SS, none over | `signoff-7`, clock at SS from `views-1` and the own check `make check-clock-slew` on its final database |
+| clock trunks | >= 90% of each clock net above the last buffer level on M5 to M7 | 81 of 493 trunk nets pass (shortest passing 3.69 um, longest failing 49.55 um); report `runs/trunk_layers.rpt`; the fourth structure, not released, 435 of 436 (one net of 9.6 um at 87.3%) with every clock-network input within 60 ps at SS (slowest 51.7 ps) | `signoff-7`; `signoff-13` |
 | routing layers | signals on M1 to M7, M8 and M9 power only | no signal wire on M8 or M9; no router marker; routing check passes | `signoff-7` |
 | static IR drop | 2% per rail | 1.33% VDD, 1.00% VSS, worst at the code descriptor macro (estimate: macro power from Liberty) | `signoff-7` |
 | DRC, LVS | kit deck; pins on their nets | pass (deck on 44 of 220 windows; metal traced to pins, no LVS deck in the kit) | `signoff-7` |
@@ -94,10 +100,31 @@ tree of `signoff-7`, and
 `567622e` takes the structure out of the flow; its commits stay in the
 history for the next attempt.
 
+The closure of that structure for release 1.3 (`runs/closure-4.rst`)
+traced the slow gate clock pins to the route of the first-level nets (a
+spanning tree that reached far pins through their neighbours) rather than
+to the layers' resistance, bounded the first level to nets of four from
+regions of 128, grew the trunk guides from the driver, added a port buffer,
+gave the clock and route stages one estimate of the trunk (on M5 with the
+routed neighbours' coupling, within 10% of extraction on average on the
+slowest pins), and put a hold and slew ECO on the extracted wires in the
+chain to the GDS. Its last run, `signoff-13` (commit `42970a7`),
+ends in `SIGNOFF FAIL rtt: 27 passed; failed: electrical` on one data pin
+at 130.3 ps at SS, with setup +6.7 ps, FF hold +2.1 ps, no router marker,
+clock skew 58.9 ps and port skew 26.9 ps.
+Its clock-network inputs are all within 60 ps at SS (slowest 51.7 ps), but
+one of its 436 trunk nets, `ring_clk`'s third-level net of three pins in
+9.6 um, kept 87.3% on M5 to M7 after the detailed route of the other nets
+moved half a micron of it to M4. Release 1.2 therefore stays the release
+and commit `c2c8338` brings back its stage inputs; the closure's flow stays
+in the history at `42970a7`, and the record names the two changes that
+its next run needs (short trunk nets handed up a level, and the trunk
+wires held fixed in the detailed route).
+
 `runs/closure-2.rst` records each miss of `signoff-3` with the tool's
 lines, the probe or trial that found its cause, the fix and the figures
 before and after; `runs/closure-3.rst` the trials and runs of the fourth
-tree structure.
+tree structure, and `runs/closure-4.rst` its closure.
 
 Changed since `signoff-3` (`runs/closure-2.rst`): the ring's table read
 takes two register stages, with the same port behaviour (RTL `268b203`);
@@ -118,9 +145,14 @@ Open:
   tree builder's clusters make because the gates lie about 3 um apart. The
   fourth structure meets the target but misses FF hold and the data slew
   limit, and its gate clock pins reach 92.8 ps at SS against the 60 ps
-  limit (`runs/closure-3.rst`); its next steps are first-level nets
-  of four or five sinks or double-width trunk wires, and a clock-stage
-  estimate of the trunk at its routed resistance.
+  limit (`runs/closure-3.rst`). Its closure (`runs/closure-4.rst`) brought
+  the clock pins to 51.7 ps and the trunk to 435 of 436 nets in
+  `signoff-13`; the last net is a 9.6 um net at the top of the small
+  `ring_clk` tree.
+- The sign-off's electrical check does not hold the clock network to the
+  SDC's 60 ps clock-path limit at SS (`signoff/pending`, `clock_slew_ss`,
+  a tool row); the own check `make check-clock-slew` stands in within
+  `make signoff`.
 - Bench: indices at or above `HANDLERS` cannot occur with 64 handlers, and
   shift mode is left to the scan simulation (`signoff/pending`). The parity
   path is checked only by the probe bench, which the sign-off bench,
@@ -173,7 +205,9 @@ supply connections), `signoff run --early` on the placed database, the
 floorplan check with its negative cases, the grade script's refusal of a
 looser grade, the `HANDLERS` elaboration check, the 2x2 mesh bench and the
 probe bench. The clean-clone rehearsal `ci-13` (commit `1b70048`) took 11.4
-minutes at four threads for each part.
+minutes at four threads for each part, and `ci-15` (commit `c2c8338`, the
+stage inputs of release 1.2 with the clock-transition check) 21.5 minutes
+at three threads for each part beside a running sign-off.
 
 | target | what it does |
 |---|---|
@@ -181,7 +215,7 @@ minutes at four threads for each part.
 | `make signoff` | every stage to the GDS, `signoff run signoff/rtt.toml` on all checks with `--record`, then the own checks; about two hours at eight threads |
 | `make views` | the hand-off views from the final database, about 7 minutes |
 | `make repair` | repair on extracted parasitics with incremental routing; not in the chain to the GDS (its first round took 35 minutes and gained no setup, `runs/closure-2.rst`) |
-| `make own-checks` | Vt mix, clock-trunk layers, four-state reset simulation, floorplan check and scan shift, each first failing on its bad input |
+| `make own-checks` | Vt mix, clock-trunk layers, clock transitions at SS on the final database, four-state reset simulation, floorplan check and scan shift, each first failing on its bad input |
 | `make bench`, `make bench-mesh`, `make bench-probe` | the testbench runs, the 2x2 mesh bench, and the parity and same-cycle runs with internal probes, in Verilator |
 | `make model`, `make model-faults` | the Murphi models and their broken variants (needs the `rumur` package; not in CI) |
 | `make images`, `make gds-image` | the layout picture of each stage's database, and a picture of the GDS's routing layers |
@@ -200,4 +234,4 @@ copies under `build/kit/`.
 - `doc/design_review.rst`: both reviews of the plan and what covers each case
 - `doc/integration.rst`: notes for chip integration: pins, clock, port timing, supplies, resets, route loading, views
 - `model/findings.rst`: what the protocol models check and found
-- `runs/`: the table of runs and the records of those that decided something; `closure-1.rst` covers the misses of `signoff-1` class by class and the review findings R-1 to R-4, `closure-2.rst` those of `signoff-3` and the closing run `signoff-7`, `closure-3.rst` the fourth clock-tree structure and why it is not released
+- `runs/`: the table of runs and the records of those that decided something; `closure-1.rst` covers the misses of `signoff-1` class by class and the review findings R-1 to R-4, `closure-2.rst` those of `signoff-3` and the closing run `signoff-7`, `closure-3.rst` the fourth clock-tree structure and why it is not released, `closure-4.rst` its closure for release 1.3 and why it is not released either
