@@ -108,8 +108,9 @@ regions of 128, grew the trunk guides from the driver, added a port buffer,
 gave the clock and route stages one estimate of the trunk (on M5 with the
 routed neighbours' coupling, within 10% of extraction on average on the
 slowest pins), and put a hold and slew ECO on the extracted wires in the
-chain to the GDS. Its last run, `signoff-13` (commit `42970a7`),
-ends in `SIGNOFF FAIL rtt: 27 passed; failed: electrical` on one data pin
+chain to the GDS. Its last run, `signoff-13` (commit `42970a7`; its
+final stage, sign-off and own checks were run by hand from the ECO stage's
+first round after its second round, with nothing to edit, was cut), ends in `SIGNOFF FAIL rtt: 27 passed; failed: electrical` on one data pin
 at 130.3 ps at SS, with setup +6.7 ps, FF hold +2.1 ps, no router marker,
 clock skew 58.9 ps and port skew 26.9 ps.
 Its clock-network inputs are all within 60 ps at SS (slowest 51.7 ps), but
@@ -119,7 +120,8 @@ moved half a micron of it to M4. Release 1.2 therefore stays the release
 and commit `c2c8338` brings back its stage inputs; the closure's flow stays
 in the history at `42970a7`, and the record names the two changes that
 its next run needs (short trunk nets handed up a level, and the trunk
-wires held fixed in the detailed route).
+wires held fixed in the detailed route), besides a repair for the one
+slow data net that the ECO stage left.
 
 `runs/closure-2.rst` records each miss of `signoff-3` with the tool's
 lines, the probe or trial that found its cause, the fix and the figures
