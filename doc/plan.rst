@@ -512,7 +512,10 @@ buffer and pairs at the top brought every clock-network input within 60 ps
 at SS (51.7 ps, run ``signoff-13``), but at the top of the small
 ``ring_clk`` tree a third-level net of three pins in 9.6 um fell to 87.3%
 on M5 to M7 when the detailed route of the other nets moved half a micron
-of it to M4. The tree builder's tree above therefore ships, and
+of it to M4. With ``ring_clk``'s short nets dealt to one, the next run
+(``signoff-14``) lost two other trunk nets, at 97% on the trunk alone, to
+that route (87.0 and 89.2%), so the trunk wires have to be held fixed
+while the other nets are routed. The tree builder's tree above therefore ships, and
 ``runs/closure-3.rst`` and ``runs/closure-4.rst`` record the fourth
 structure with what limits it.
 

@@ -10,8 +10,8 @@ that structure (interleaved levels, leaf buffers as peers of the gates, the
 trunk routed first) and follows the five items that stood against it: the
 wire model of the trunk, a load-bounded first level, FF hold, the data
 slews and the clock limit at SS. Its rows in ``runs.rst`` are ``corr-2``,
-``probe-2``, ``trial-3`` to ``trial-6``, ``eco-1`` and the whole runs
-named below.
+``probe-2``, ``trial-3`` to ``trial-8``, ``eco-1``, ``eco-2``,
+``probe-3`` to ``probe-7`` and the whole runs named below.
 
 All figures at SS are at 0.63 V and 100 C with the grade's derates. Probe
 scripts that read databases, as in ``closure-3.rst``, are not committed;
@@ -246,8 +246,9 @@ Whole runs
 
 ``signoff-11`` (``89985b4``) was stopped in its detailed route once
 ``trial-5`` had shown seven trunk nets under 90%. ``signoff-12``
-(``509ac3d``, six threads) and ``signoff-13`` (``42970a7``, eight threads)
-were started side by side on clean clones beside the locked limits.
+(``509ac3d``, six threads) and ``signoff-13`` (``42970a7``, eight threads
+up to the clock stage and six from the route stage on, the makefile's
+``ROUTE_THREADS``) were started side by side on clean clones beside the locked limits.
 Both trunk passes met the target on the trunk alone (lowest 91.4% and
 90.4%), and ``signoff-13``'s trunk, extracted alone from its trunk-pass
 database, had its slowest input at 45.4 ps, the figure of ``trial-6``: the
@@ -264,7 +265,7 @@ stopped in its detailed route, and ``signoff-13`` went on alone.
   global-route estimate took 31 minutes (1,635 buffers on 866 nets for the
   slew limit, then setup and hold), and the stage 60 minutes. The trunk
   pass left all 436 trunk nets at 90% or more (lowest 90.4%). The detailed
-  route of every other net took 126 minutes at eight threads, from 23,149
+  route of every other net took 126 minutes at six threads, from 23,149
   markers after its first pass to 24 after its 20th, within the 50 that
   the stage leaves to the ECO stage.
 - On the routed wires, extracted (``5_route.spef``): 8,850 clock-network
@@ -340,24 +341,149 @@ setup path in ``signoff-13`` runs from the ring table port's
 ``config_index[4]`` to the ``fan_in_value[2]`` register; this record does
 not trace it further.
 
+Short trunk nets, a stubborn slew and the router (``signoff-14``)
+==================================================================
+
+``signoff-13`` left two misses: ``ring_clk``'s third-level net (87.3% on
+M5 to M7) and one data pin at 130.3 ps at SS. Commit ``c6c59f1`` changes
+the closure's flow at each cause:
+
+- Trunk nets with too little wire per pin. The trunk layers' share of a
+  net falls with its wire per pin, since every pin is reached by about
+  half a micron on M2 to M4. In ``signoff-13`` the only trunk nets under
+  4 um per pin, counted as the distances from the buffer to its sinks over
+  the net's pins, were ``ring_clk``'s second-level net ``ring_clk_2_1``
+  and its third-level net ``ring_clk_3_0`` (3.3 um per pin each); every
+  ``clk`` net had 5.0 um or more. A region whose nets would have less than
+  4 um per pin is now dealt to fewer nets. In ``trial-8`` (the clock stage
+  of ``c6c59f1`` on ``signoff-13``'s placement) the ``clk`` tree is
+  unchanged level by level (304, 80, 26, 8, 4, 2 and 1 buffers), and
+  ``ring_clk``'s five first-level buffers share one net of 5.6 um per pin,
+  driven from the port: two levels where there were three.
+- The slow data net. OpenROAD's timer on ``signoff-13``'s final database
+  and extraction reads ``_37642_/A1`` at 130.3 ps at SS, as the sign-off
+  does; the ECO stage's ``repair_design`` found it over the limit in both
+  rounds and made no edit, since it judges a net by the estimate of its
+  placement, on which the 52 um from the ``BUFx3`` to the ``AO222x2`` is
+  within the limit. On the extracted wires a ``BUFx4f`` gives 117.5 ps, a
+  ``BUFx6f`` 106.0 ps and a ``BUFx12f`` 96.5 ps. The ECO stage now sizes
+  up the driver of any load still over the limit after ``repair_design``,
+  in steps of drive within its function and threshold voltage, to the
+  first that brings its slowest load under 110 ps. ``probe-6`` ran that
+  step alone on ``signoff-13``'s first ECO round: one driver of 53,358
+  nets, ``place19522`` to ``BUFx6f``, 106.0 ps, in 9 seconds.
+- The ECO stage's second round in ``signoff-13`` changed no cell and was
+  still routing five nets again at router-window edges when the run was
+  cut. A round that changes no cell, after a route that left no marker,
+  now ends the stage.
+
+``signoff-14`` is ``make signoff`` on a clean clone of ``c6c59f1`` beside
+the locked limits, at twelve threads for the flow and the route stages
+(``FLOW_THREADS=12 ROUTE_THREADS=12``) and eight for the sign-off. Its
+clock stage gave the trees of ``trial-8``. The route stage's repair on the
+global route took 25 minutes and the stage 40; the trunk pass left all 434
+trunk nets at 90% or more (lowest 90.4%, ``clk_2_28``, as in
+``signoff-13``; ``ring_clk``'s top net 94.5%). The detailed route of every
+other net took 73 minutes, to no marker after 20 iterations (``signoff-13``:
+126 minutes at six threads, 24 markers). On the routed database, though,
+two trunk nets are under 90%:
+
+- ``clock_trunk_net_clk_2_48``: 97.7% of 27.6 um after the trunk pass,
+  87.0% of 29.5 um once routed (M6 9.74 to 8.45 um, M2 to M4 0.64 to
+  3.83 um);
+- ``clock_trunk_net_clk_2_30``: 97.4% of 37.2 um after the trunk pass,
+  89.2% of 37.5 um once routed (M6 16.03 to 13.25 um, M4 0.81 to
+  3.39 um).
+
+Neither is short: they have 5.5 and 7.4 um of wire per pin and kept 97%
+on the trunk alone. The router took part of each off M6 while it routed
+the nets around them, as in ``signoff-13`` it had taken
+``clock_trunk_net_clk_1_178`` from 97.7% to 90.7% (4.9 um more on M2 to
+M4) and half a micron of ``ring_clk_3_0``, while there these two nets kept
+97.4 and 97.8%. Which nets it moves changes from run to run (``signoff-13``
+ran its route stages at six threads, ``signoff-14`` at twelve), so no
+margin on the trunk pass holds every net: the trunk wires must be fixed
+while the other nets are routed.
+
+The rest of ``signoff-14``: the threshold stage read setup at +13.9 ps
+and FF hold at -4.9 ps (total -19.5 ps) on the route stage's extraction,
+and its four swaps to SLVT took the 11 data pins over 120 ps to none. The
+ECO stage's first round then inserted 43 hold buffers, found no load over
+the slew limit to size a driver for, and routed 118 nets again in 39
+minutes; that route left 4 router markers where the route stage had left
+none, and the stage stopped with an error, as it was written to (no round
+may leave a marker that the route stage did not). ``make signoff`` ended
+there, after the own checks had run on what there was: Vt mix, floorplan
+and scan shift pass on the routed database, the trunk check fails on the
+two nets above, and the clock-transition check and the reset simulation
+fail for want of the final database.
+
+``eco-2`` ran the ECO stage of ``399309e`` on ``signoff-14``'s threshold
+database in the same clone, where a round's markers over the route stage's
+count weigh against it and the next round routes their nets again. Its
+first round repeated ``signoff-14``'s (43 hold buffers, no driver to size,
+118 nets routed again in 44 minutes at eight threads) and left setup at
++13.8 ps, FF hold at +2.0 ps and no data pin over 120 ps on its
+extraction, with 4 markers. All four are M3 spacing between one net,
+``net32895``, and ``VSS`` at x = 55.43 um, y = 83.1 to 84.8 um. The second
+round changed no cell, routed that net and five nets at router-window
+edges again (28 minutes), and left the same kind of marker on the same net
+at 8 places, y = 81.0 to 84.8 um; it gained nothing, and the stage stopped
+with an error, since the round that it would keep leaves markers that the
+route stage did not. Why the router keeps that net's M3 wire against the
+``VSS`` shapes there was not traced. The own clock-transition check, run
+by hand on the first round's database and extraction, passes: 8,848
+clock-network inputs at SS, the slowest 51.7 ps at
+``clock_trunk_clk_1_272/A``, as in ``signoff-13``.
+
+Holding the trunk (``probe-7``)
+-------------------------------
+
+``probe-7`` tried the fix on ``signoff-14``'s trunk-pass database: each of
+the 434 trunk nets became a special net whose wires were special wires of
+the same shapes (23,131 of them), its routed wire was detached and its
+guides removed (with them, the router stopped with DRT-0218, "guide is not
+connected to design", on every trunk net), and every other net was routed
+in 20 iterations at six threads. The router took the held wires as fixed:
+its markers fell from 22,731 after the first iteration to 18 after the
+20th (``signoff-14``, trunk free: 23,149 to none), in 103 minutes. It then
+crashed as it wrote its results to the database (signal 11 in
+``dbITerm::setAccessPoint``, from ``io::Writer::updateDbAccessPoints``),
+so the routed database, the trunk wires given back and the trunk check on
+them were never reached. Special nets with cell pins in an OpenROAD
+database stop the router's write-back; the kit's notes give the way that
+works, a scratch session read from the DEF in which the held nets are
+special, the route of the others, and their wiring spliced back into the
+DEF. That is the next change to the closure's flow, with the same hold in
+the ECO stage's routes; it was not committed, since no run has carried it
+to a routed database.
+
 What limits the structure
 =========================
 
-- The top of the small ``ring_clk`` tree. Its second- and third-level nets
-  join two or three buffers within about 10 um, so that each pin's 0.3 to
-  0.5 um of access on M2 to M4 leaves them a few tenths of a micron above
-  or below 90%, and any reroute near a pin decides the check. A trunk net
-  of less than about 4 um of wire a pin should hand its sinks to the level
-  above, as a region of one sink does; and the trunk wires should stay
-  fixed while the other nets are routed, so that the detailed route cannot
-  move them (the trunk nets as special nets in that route, their wires
-  then obstacles to the others).
+- The detailed route of the other nets moves trunk wires. The trunk pass
+  leaves every trunk net at 90% or more, but the router then takes some of
+  a few nets off M5 to M7 where the others crowd them, and which nets
+  changes from run to run: ``ring_clk_3_0`` (87.3%) in ``signoff-13``,
+  ``clk_2_48`` and ``clk_2_30`` (87.0 and 89.2%, both at 97% or more on
+  the trunk alone) in ``signoff-14``. The short nets at the top of the
+  ``ring_clk`` tree are gone in ``c6c59f1``; what is left is to hold the
+  trunk wires fixed in that route and in the ECO stage's routes.
+  ``probe-7`` showed the router converging around held trunk wires (18
+  markers after 20 iterations) but crashing as it wrote back a database
+  whose special nets have cell pins, so the hold must go through a DEF
+  session, as the kit's notes describe.
+- The ECO stage's reroutes can leave markers that the route stage did not:
+  in ``eco-2`` one net, ``net32895``, kept M3 spacing markers against
+  ``VSS`` in both rounds, and the stage refuses to hand such a database on.
 - The second-level nets of four from regions of 64 are 22 to 95 um long,
   and the slowest input, 51.7 ps at SS, leaves 8 ps to the limit; the
   kit's M5 admits no double width (its width table steps from 0.024 to
   0.12 um), so a wider trunk wire takes five tracks and more spacing.
 - Run time: the route stage and the detailed route took three hours at
-  eight threads, against 43 minutes of detailed route in ``signoff-7``.
+  six threads, against 43 minutes of detailed route in ``signoff-7``; the
+  later iterations of the detailed route run on one thread (CPU time equal
+  to elapsed time), so more threads shorten mainly its first three.
 - A reroute in place does not restore a short trunk net: ``probe-3``
   routed ``clock_trunk_net_ring_clk_3_0`` again on its own guides among the
   routed nets of ``signoff-13`` (90 minutes at six threads, 16 markers left
@@ -370,9 +496,12 @@ Release
 
 No run of this closure signed off with every own check passing, so release
 1.2 (commit ``32b3e2c``, run ``signoff-7``) stays the release, and the flow
-keeps the tree of ``signoff-7``: commit ``c2c8338`` brings back the stage
-inputs of release 1.2, and the closure's flow stays in the history at
-``42970a7``. What stays from this closure is the clock-slew own check with
-its pending tool row (it passes on ``signoff-7``'s final database, slowest
-48.0 ps), and this record. The trunk row in ``signoff/pending`` gives
-``signoff-13``'s figure as the best one.
+keeps the tree of ``signoff-7``: commit ``c2c8338`` brought back the stage
+inputs of release 1.2. The closure's flow stays in the history: ``42970a7``
+(``signoff-13``), ``c6c59f1`` (``signoff-14``) and ``399309e`` (``eco-2``),
+joined to the main line without their files. What stays in the flow from
+this closure is the clock-slew own check with its pending tool row (it
+passes on ``signoff-7``'s final database, slowest 48.0 ps), and this
+record. The trunk row in ``signoff/pending`` gives ``signoff-13``'s figure
+as the best one: 435 of 436 trunk nets, against 432 of 434 in
+``signoff-14``.

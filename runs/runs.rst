@@ -112,6 +112,12 @@ probe-3             42970a7   probe           n/a       n/a        n/a       n/a
 probe-4             42970a7   probe           n/a       n/a        n/a       n/a       n/a    n/a
 ci-14               42970a7   placement       0.0       0.0        +9.0      n/a       n/a    12,290 (62%)
 ci-15               c2c8338   placement       0.0       0.0        +9.0      n/a       n/a    12,290 (62%)
+trial-8             c6c59f1   clock tree      n/a       n/a        n/a       n/a       n/a    n/a
+probe-5             42970a7   probe           n/a       n/a        n/a       n/a       n/a    n/a
+probe-6             c6c59f1   probe           n/a       n/a        n/a       n/a       n/a    n/a
+signoff-14          c6c59f1   stopped (ECO)   n/a       n/a        n/a       0         0      n/a
+eco-2               399309e   stopped (ECO)   +13.8     0.0        +2.0 FF   n/a       4      n/a
+probe-7             c6c59f1+  probe           n/a       n/a        n/a       n/a       18     n/a
 ==================  ========  ==============  ========  =========  ========  ========  =====  =================
 
 ``*`` ``cts-3`` and the global routes on its database used the flow of
@@ -229,7 +235,9 @@ signoff`` on a clean clone of ``89985b4``, stopped in its detailed route
 once ``trial-5`` had shown seven trunk nets under 90%.
 ``signoff-12`` and ``signoff-13`` are ``make signoff`` on clean clones of
 their commits beside the locked limits, side by side at six and eight
-threads. ``signoff-12`` was stopped in its detailed route once
+threads; the route, threshold, ECO and final stages of both ran at six
+(the makefile's ``ROUTE_THREADS``), as the detailed router's CPU time of at
+most 5.8 times its elapsed time shows. ``signoff-12`` was stopped in its detailed route once
 ``signoff-13``'s trunk pass, extracted alone, had shown the same slowest
 trunk input as ``trial-6``; its overflow is its global route's.
 ``signoff-13`` was cut at 4 hours 52 minutes in its ECO stage's second
@@ -248,6 +256,42 @@ row ``clock_slew_ss`` again. ``ci-14`` and ``ci-15`` are the
 CI command on clean clones of ``42970a7`` and ``c2c8338``, three threads
 for each part beside ``signoff-13``, in 17.4 and 21.5 minutes; the
 placement figures are the flow's.
+``trial-8`` is the clock stage of ``c6c59f1`` on ``signoff-13``'s
+placement (four threads): the ``clk`` tree is that of ``signoff-13``, level
+by level, and ``ring_clk``'s has two levels, its five first-level buffers
+on one net of 5.6 um of wire per pin, where ``signoff-13`` had two
+second-level nets and a third-level net of 3.3 um per pin. ``probe-5`` is
+``probe-4`` again with ``signoff`` 1.6d on the same copy, in a later session: the
+electrical check again lists ``_37642_/A1`` alone (130.3 ps at SS) while
+the own check reads the ``clk`` root buffer's input at 72.5 ps, so the tool
+row stays. ``probe-6`` runs the ECO stage's driver sizing of ``c6c59f1``
+alone on ``signoff-13``'s first ECO round (its database and extraction, both
+corners loaded): of 53,358 nets it sized up one driver, ``place19522`` from
+``BUFx3`` to ``BUFx6f``, which took ``_37642_/A1`` from 130.3 to 106.0 ps at
+SS, in 9 seconds, and left no slew over the limit.
+``signoff-14`` is ``make signoff`` on a clean clone of ``c6c59f1`` beside
+the locked limits, at twelve threads for every flow stage
+(``FLOW_THREADS=12 ROUTE_THREADS=12``): its global route has no congested
+tile and its detailed route no marker, but the ECO stage stopped with an
+error when its first round left 4 router markers after a route stage that
+had left none, and the own checks ran on the routed database (the trunk
+check fails on two nets of 434, at 87.0 and 89.2%). ``eco-2`` is
+``make signoff`` again in the same clone at ``399309e``, whose ECO stage
+routes such markers' nets again in a further round: the stages up to the
+threshold stage are ``signoff-14``'s, unchanged, and the ECO stage ran at
+eight threads beside ``probe-7``. Its timing is the ECO
+stage's own on the extraction of its first round, the round that it would
+have kept; its second round left 8 markers, the first 4, both on one net,
+so the stage stopped and the final stage, the GDS and the sign-off did not
+run. ``probe-7`` is the detailed route of every other
+net on ``signoff-14``'s trunk-pass database with the 434 trunk nets held as
+special wires of their own shapes (six threads, 20 iterations, an
+uncommitted script on the flow of ``c6c59f1``, hence ``c6c59f1+``), the trunk
+wires to be given back afterwards and the result checked for the trunk.
+The router reached 18 markers after 20 iterations in 103 minutes and then
+crashed writing its result back to the database (signal 11 in
+``dbITerm::setAccessPoint``), so no routed database came of it; the change
+was not committed (``closure-4.rst``).
 
 Records:
 
@@ -267,9 +311,13 @@ Records:
 - ``closure-3.rst``: the fourth clock-tree structure, its trials and the
   runs that show why it is not released
 - ``closure-4.rst``: the closure of the fourth structure for release 1.3,
-  its probes, trials and runs, and why it is not released
+  its probes, trials and runs to ``signoff-14``, ``eco-2`` and ``probe-7``,
+  and why it is not released
 - ``signoff-13.txt``: excerpts of ``signoff-13``'s sign-off, own checks and
   trunk and clock-transition reports
+- ``signoff-14.txt``: excerpts of ``signoff-14``, ``eco-2`` and ``probe-7``:
+  stage lines, the ECO stage's rounds and markers, the own checks, the
+  trunk report of ``signoff-14``'s routed database and ``probe-7``'s stop
 - ``trunk_layers.rpt``: the clock-trunk layer report of ``signoff-7``'s
   final database, from the check of ``32b3e2c``
 - ``signoff.csv``: the main figures of ``signoff-7``, written by

@@ -28,7 +28,9 @@ clock-transition report to the hand-off views and two lines to the trunk
 check's report. After `32b3e2c` the commits of the structure's closure
 change the flow, and `c2c8338` brings back every stage input of
 `32b3e2c`; what stays of them is the own clock-transition check (with its
-bad input and a pending tool row), documents and run records. So
+bad input and a pending tool row), documents and run records. The later
+closure commits `c6c59f1` and `399309e` are joined to the main line
+without their files. So
 `signoff-7` is the release run and every figure below comes from
 it unless the table names another run of
 `runs/runs.rst`. The hand-off views and the integration notes come from
@@ -108,7 +110,7 @@ regions of 128, grew the trunk guides from the driver, added a port buffer,
 gave the clock and route stages one estimate of the trunk (on M5 with the
 routed neighbours' coupling, within 10% of extraction on average on the
 slowest pins), and put a hold and slew ECO on the extracted wires in the
-chain to the GDS. Its last run, `signoff-13` (commit `42970a7`; its
+chain to the GDS. Its best run, `signoff-13` (commit `42970a7`; its
 final stage, sign-off and own checks were run by hand from the ECO stage's
 first round after its second round, with nothing to edit, was cut), ends in `SIGNOFF FAIL rtt: 27 passed; failed: electrical` on one data pin
 at 130.3 ps at SS, with setup +6.7 ps, FF hold +2.1 ps, no router marker,
@@ -118,10 +120,26 @@ one of its 436 trunk nets, `ring_clk`'s third-level net of three pins in
 9.6 um, kept 87.3% on M5 to M7 after the detailed route of the other nets
 moved half a micron of it to M4. Release 1.2 therefore stays the release
 and commit `c2c8338` brings back its stage inputs; the closure's flow stays
-in the history at `42970a7`, and the record names the two changes that
-its next run needs (short trunk nets handed up a level, and the trunk
-wires held fixed in the detailed route), besides a repair for the one
-slow data net that the ECO stage left.
+in the history at `42970a7`.
+
+A further run of the closure, `signoff-14` (commit `c6c59f1`, twelve
+threads), dealt the short nets at the top of the `ring_clk` tree to one
+net and had the ECO stage size up drivers of loads still over the slew
+limit on the extracted wires (on `signoff-13`'s data pin, 130.3 to
+106.0 ps). Its global and detailed routes came out clean, but the detailed
+route of the other nets moved two trunk nets that the trunk pass had left
+at 97% off M5 to M7 (87.0 and 89.2%), and its ECO stage stopped when its
+first round left 4 router markers after a route that had left none. The
+stage of `399309e` routes such markers' nets again in a further round;
+run from `signoff-14`'s threshold database (`eco-2`) it reached setup
++13.8 ps, FF hold +2.0 ps and no data pin over 120 ps on its extraction,
+but one net kept its M3 spacing markers against `VSS` in both rounds, so
+neither run reached the sign-off. `probe-7` routed every other net around
+the trunk held as special wires, to 18 markers, and the router then
+crashed writing back a database whose special nets have cell pins; holding
+the trunk through a DEF session is the next change (`runs/closure-4.rst`).
+These commits are joined to the main line without their files, so the
+flow stays that of release 1.2.
 
 `runs/closure-2.rst` records each miss of `signoff-3` with the tool's
 lines, the probe or trial that found its cause, the fix and the figures
@@ -149,8 +167,9 @@ Open:
   limit, and its gate clock pins reach 92.8 ps at SS against the 60 ps
   limit (`runs/closure-3.rst`). Its closure (`runs/closure-4.rst`) brought
   the clock pins to 51.7 ps and the trunk to 435 of 436 nets in
-  `signoff-13`; the last net is a 9.6 um net at the top of the small
-  `ring_clk` tree.
+  `signoff-13`, and 432 of 434 in `signoff-14`: the detailed route of the
+  other nets moves a few trunk nets off M5 to M7, different ones in each
+  run, so the trunk wires have to be held fixed in that route.
 - The sign-off's electrical check does not hold the clock network to the
   SDC's 60 ps clock-path limit at SS (`signoff/pending`, `clock_slew_ss`,
   a tool row); the own check `make check-clock-slew` stands in within
