@@ -274,6 +274,124 @@ proc repair_windows {value window} {
     return [list $index]
 }
 
+# Drivers of data nets whose loads stay over the slew limit, less a margin,
+# after repair_design, sized up in steps on the parasitics that the round
+# started from. repair_design judges a net by the estimate of its placement:
+# in signoff-13 it found net19198 (a BUFx3 driving 52 um down the central
+# strip) over the limit on the extracted wires, 130.3 ps at SS as in the
+# sign-off, and left it as it was in both rounds. On those wires a BUFx4f
+# gave 117.5 ps, a BUFx6f 106.0 ps and a BUFx12f 96.5 ps. A driver gets the
+# smallest drive of its function and threshold voltage that brings its
+# slowest load under the target, or the strongest there is.
+proc repair_drive_strength {master_name} {
+    if {![regexp {^(.+?)x(p?)([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master_name -> function point digits fast suffix]} {
+        return ""
+    }
+    set drive [expr {$point eq "p" ? double("0.$digits") : double($digits)}]
+    return [list $function $suffix $drive]
+}
+
+proc repair_stronger_masters {master_name} {
+    global dont_use stronger_masters
+    if {[info exists stronger_masters($master_name)]} {
+        return $stronger_masters($master_name)
+    }
+    set stronger {}
+    set own [repair_drive_strength $master_name]
+    if {$own ne ""} {
+        lassign $own function suffix drive
+        set own_master [[ord::get_db] findMaster $master_name]
+        set own_pins [lsort [lmap mterm [$own_master getMTerms] {$mterm getName}]]
+        foreach lib [[ord::get_db] getLibs] {
+            foreach master [$lib getMasters] {
+                set name [$master getName]
+                set other [repair_drive_strength $name]
+                if {$other eq "" || [lindex $other 0] ne $function || [lindex $other 1] ne $suffix
+                    || [lindex $other 2] <= $drive} {
+                    continue
+                }
+                set barred 0
+                foreach pattern $dont_use {
+                    if {[string match $pattern $name]} {
+                        set barred 1
+                    }
+                }
+                if {$barred || [lsort [lmap mterm [$master getMTerms] {$mterm getName}]] ne $own_pins} {
+                    continue
+                }
+                lappend stronger [list $name [lindex $other 2] [$master getWidth]]
+            }
+        }
+    }
+    set stronger_masters($master_name) [lmap entry [lsort -real -index 1 [lsort -integer -index 2 $stronger]] {lindex $entry 0}]
+    return $stronger_masters($master_name)
+}
+
+# Slowest input slew in ps over a net's loads, with the pin
+proc repair_net_slew {net} {
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $name
+        }
+    }
+    return [list $worst $worst_pin]
+}
+
+proc repair_slow_drivers {limit margin} {
+    set block [ord::get_db_block]
+    set target [expr {$limit - $margin}]
+    set resized 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+        lassign [repair_net_slew $net] slew pin
+        if {$slew <= $limit} continue
+        set start_master [[$driver getMaster] getName]
+        set best_master $start_master
+        set best_slew $slew
+        foreach master_name [repair_stronger_masters $start_master] {
+            replace_cell [get_cells [$driver getName]] $master_name
+            set trial [lindex [repair_net_slew $net] 0]
+            if {$trial < $best_slew} {
+                set best_master $master_name
+                set best_slew $trial
+            }
+            if {$trial <= $target} break
+        }
+        if {[[$driver getMaster] getName] ne $best_master} {
+            replace_cell [get_cells [$driver getName]] $best_master
+        }
+        puts [format "flow: slew at %s %.1f ps: driver %s from %s to %s, %.1f ps" \
+            $pin $slew [$driver getName] $start_master $best_master $best_slew]
+        if {$best_master ne $start_master} {
+            incr resized
+        }
+    }
+    return $resized
+}
+
+set data_limit ""
+foreach line [split [read [open $grade_dir/grade.txt]] \n] {
+    regexp {^data_transition_ps ([0-9.]+)$} $line -> data_limit
+}
+if {$data_limit eq ""} {
+    error "flow: no data_transition_ps in $grade_dir/grade.txt"
+}
+
 repair_read_parasitics $build_dir/5_route.spef
 flow_report 5_${repair_name}_before
 set figures [repair_figures]
@@ -310,6 +428,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # Removing a buffer joins two routed nets, and the incremental global
     # router stopped with GRT-0703 on joining their routes
     repair_timing {*}$repair_moves -max_utilization 75 -skip_buffer_removal
+    set drivers [repair_slow_drivers $data_limit 10]
+    puts "flow: repair round $round: $drivers drivers sized up for loads over $data_limit ps"
 
     # Only new and resized cells move in legalisation
     set locked {}
@@ -386,6 +506,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
         foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
             repair_add_net dirty $block [string map {\\ ""} $name]
         }
+    }
+    # A round that changed no cell, after a route without markers, has
+    # nothing to route again
+    if {[tcl::mathop::+ {*}[dict values $counts]] == 0 && [dict size $dirty] == 0} {
+        global_route -end_incremental
+        puts "flow: repair round $round changed no cell, stopping"
+        break
     }
     set stranded [repair_stranded_nets $block $dirty]
     foreach name $stranded {

@@ -176,6 +176,14 @@ set trunk_fanouts {4 4 4 4 2}
 set trunk_regions {128 64 16 4 2}
 # Share of the way from the sinks' middle to the part's middle, by level
 set trunk_part_weights {0.5 0.75}
+# Least wire per pin of a trunk net, in um. The trunk layers' share of a
+# net's wire falls with its length per pin, since each pin is reached by
+# about half a micron on M2 to M4: in signoff-13 the two ring_clk nets of
+# 3.3 um per pin, by the distances below, came to 91.8 and 91.9% on the
+# trunk alone, and one of them to 87.3% once every net was routed, while
+# every net of 5 um per pin or more kept 90.4% or more. A region whose nets
+# would be shorter is dealt to fewer nets.
+set trunk_min_per_pin 4.0
 set pin_caps {ICGx8DC 5.75 ICG 2.13 BUFx16f 2.26 BUFx12f 2.26 BUFx8 0.82 BUFx4 0.53}
 set wire_cap 0.2
 
@@ -235,6 +243,44 @@ proc trunk_master {load} {
     if {$load <= 30.0} { return BUFx12f_ASAP7_75t_L }
     return BUFx16f_ASAP7_75t_L
 }
+# Deals an ordered region to count nets in turn. Each net's buffer sits
+# part_weight of the way from its members' middle to its part's middle.
+# Returns {members x y} for each net.
+proc deal_region {ordered count part_weight} {
+    set parts {}
+    for {set part 0} {$part < $count} {incr part} {
+        set members {}
+        for {set i $part} {$i < [llength $ordered]} {incr i $count} {
+            lappend members [lindex $ordered $i]
+        }
+        set first [expr {$part * [llength $ordered] / $count}]
+        set last [expr {($part + 1) * [llength $ordered] / $count - 1}]
+        lassign [entries_middle [lrange $ordered $first $last]] part_x part_y
+        lassign [entries_middle $members] member_x member_y
+        set x [expr {round($part_weight * $part_x + (1.0 - $part_weight) * $member_x)}]
+        set y [expr {round($part_weight * $part_y + (1.0 - $part_weight) * $member_y)}]
+        lappend parts [list $members $x $y]
+    }
+    return $parts
+}
+# Least wire per pin in um among dealt nets, as the summed distances from
+# each buffer to its sinks over the net's pins (the buffer's included)
+proc shortest_per_pin {parts} {
+    global dbu
+    set least ""
+    foreach part_entry $parts {
+        lassign $part_entry members x y
+        set length 0
+        foreach entry $members {
+            incr length [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+        }
+        set per_pin [expr {$length / double($dbu) / ([llength $members] + 1)}]
+        if {$least eq "" || $per_pin < $least} {
+            set least $per_pin
+        }
+    }
+    return $least
+}
 proc connect_sinks {entries net} {
     foreach entry $entries {
         set iterm [lindex $entry 0]
@@ -289,6 +335,7 @@ foreach port {clk ring_clk} {
     }]
     set level 0
     set counts {}
+    set merged 0
     while {[llength $sinks] > 1} {
         set region_limit [lindex $trunk_regions [expr {min($level, [llength $trunk_regions] - 1)}]]
         set trunk_fanout [lindex $trunk_fanouts [expr {min($level, [llength $trunk_fanouts] - 1)}]]
@@ -305,17 +352,16 @@ foreach port {clk ring_clk} {
             }
             set ordered [bisection_order $region]
             set count [expr {([llength $ordered] + $trunk_fanout - 1) / $trunk_fanout}]
-            for {set part 0} {$part < $count} {incr part} {
-                set members {}
-                for {set i $part} {$i < [llength $ordered]} {incr i $count} {
-                    lappend members [lindex $ordered $i]
-                }
-                set first [expr {$part * [llength $ordered] / $count}]
-                set last [expr {($part + 1) * [llength $ordered] / $count - 1}]
-                lassign [entries_middle [lrange $ordered $first $last]] part_x part_y
-                lassign [entries_middle $members] member_x member_y
-                set x [expr {round($part_weight * $part_x + (1.0 - $part_weight) * $member_x)}]
-                set y [expr {round($part_weight * $part_y + (1.0 - $part_weight) * $member_y)}]
+            # A region whose nets would be shorter than the trunk's minimum
+            # wire per pin is dealt to fewer, larger nets
+            set parts [deal_region $ordered $count $part_weight]
+            while {$count > 1 && [shortest_per_pin $parts] < $trunk_min_per_pin} {
+                incr count -1
+                set parts [deal_region $ordered $count $part_weight]
+                incr merged
+            }
+            foreach part_entry $parts {
+                lassign $part_entry members x y
                 set name clock_trunk_${port}_${level}_$index
                 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [trunk_master [trunk_load $members $x $y]]] $name]
                 set net [odb::dbNet_create $block clock_trunk_net_${port}_${level}_$index]
@@ -340,6 +386,7 @@ foreach port {clk ring_clk} {
     set root [[lindex $sinks 0 0] getInst]
     dict set root_nets $port [[$root findITerm Y] getNet]
     puts "clock: $port trunk of $level levels, buffers by level from the leaves: [join $counts {, }], root [$root getName]"
+    puts "clock: $port trunk: $merged nets fewer in regions whose nets would have had under $trunk_min_per_pin um of wire per pin"
 
     # A port buffer near the clock pin drives the wire to the root. The
     # SDC's port driver, a BUFx4, driving the 59 um from the west pin to the
