@@ -17,7 +17,7 @@ if {[info exists ::env(REPAIR_STAGE)] && $::env(REPAIR_STAGE) eq "eco"} {
     set repair_name eco
     set repair_start $build_dir/5_swap.odb
     set repair_moves {-hold -hold_margin 2}
-    set rounds 2
+    set rounds 3
 }
 flow_stage_begin $repair_name
 
@@ -400,6 +400,7 @@ set best_round 0
 set latest 0
 set best_left [dict get $figures left]
 set best_database $repair_start
+set round_markers [dict create 0 0]
 
 # Each round goes on while it gains. A round that ends worse than the best
 # so far is not kept: the stage writes the best round's database.
@@ -570,13 +571,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
         error "flow: nets left unrouted in repair round $round"
     }
     # The markers that stay are listed for sign-off rather than stopping the
-    # flow, within the same allowance as the route stage
+    # flow, within the same allowance as the route stage. Markers over it
+    # count against the round like slews, and the next round routes their
+    # nets again: in signoff-14 the first ECO round left 4 markers after a
+    # route stage that had left none, and the stage stopped there.
     set violations [repair_marker_count $markers_report]
     puts "flow: repair round $round left $violations routing violations, see $markers_report"
-    if {$violations > $route_violations_left} {
-        write_db $build_dir/5_repair_failed.odb
-        error "flow: repair round $round ended with $violations routing violations"
-    }
+    set extra_markers [expr {max(0, $violations - $route_violations_left)}]
+    dict set round_markers $round $extra_markers
 
     set database $build_dir/5_${repair_name}_$round.odb
     write_db $database
@@ -585,7 +587,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_read_parasitics [file rootname $database].spef
     puts "flow: repair round $round extraction done in [expr {[clock seconds] - $start}] s"
     set figures [repair_figures]
+    dict set figures left [expr {[dict get $figures left] + $extra_markers}]
     repair_report_figures "repair round $round in [expr {[clock seconds] - $round_start}] s" $figures
+    if {$extra_markers} {
+        puts "flow: repair round $round: $extra_markers routing violations over the route stage's $route_violations_left"
+    }
     set latest $round
 
     set left [dict get $figures left]
@@ -600,6 +606,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 if {$round > $rounds && [dict get $figures left] > 0} {
     puts "flow: repair stopped after $rounds rounds with violations left"
+}
+
+if {[dict get $round_markers $best_round] > 0} {
+    error "flow: the best repair round, $best_round, leaves [dict get $round_markers $best_round] routing violations over the route stage's $route_violations_left"
 }
 
 flow_report 5_$repair_name
