@@ -118,6 +118,7 @@ probe-6             c6c59f1   probe           n/a       n/a        n/a       n/a
 signoff-14          c6c59f1   stopped (ECO)   n/a       n/a        n/a       0         0      n/a
 eco-2               399309e   stopped (ECO)   +13.8     0.0        +2.0 FF   n/a       4      n/a
 probe-7             c6c59f1+  probe           n/a       n/a        n/a       n/a       18     n/a
+ci-16               b1fbe6e   placement       0.0       0.0        +9.0      n/a       n/a    12,290 (62%)
 ==================  ========  ==============  ========  =========  ========  ========  =====  =================
 
 ``*`` ``cts-3`` and the global routes on its database used the flow of
@@ -292,6 +293,10 @@ The router reached 18 markers after 20 iterations in 103 minutes and then
 crashed writing its result back to the database (signal 11 in
 ``dbITerm::setAccessPoint``), so no routed database came of it; the change
 was not committed (``closure-4.rst``).
+``ci-16`` is ``.ci/run`` on a clean clone of ``b1fbe6e`` beside the
+locked limits, with an empty ``HOME`` and only ``PATH`` in its
+environment, at the makefile's threads (eight for the flow, six for the
+sign-off) and nothing else running, in 15.0 minutes; it passed.
 
 Records:
 

@@ -226,9 +226,11 @@ supply connections), `signoff run --early` on the placed database, the
 floorplan check with its negative cases, the grade script's refusal of a
 looser grade, the `HANDLERS` elaboration check, the 2x2 mesh bench and the
 probe bench. The clean-clone rehearsal `ci-13` (commit `1b70048`) took 11.4
-minutes at four threads for each part, and `ci-15` (commit `c2c8338`, the
+minutes at four threads for each part, `ci-15` (commit `c2c8338`, the
 stage inputs of release 1.2 with the clock-transition check) 21.5 minutes
-at three threads for each part beside a running sign-off.
+at three threads for each part beside a running sign-off, and `ci-16`
+(commit `b1fbe6e`, the same code with later records) 15.0 minutes at the
+makefile's threads with nothing else running.
 
 | target | what it does |
 |---|---|
