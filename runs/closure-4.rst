@@ -451,7 +451,7 @@ crashed as it wrote its results to the database (signal 11 in
 ``dbITerm::setAccessPoint``, from ``io::Writer::updateDbAccessPoints``),
 so the routed database, the trunk wires given back and the trunk check on
 them were never reached. Special nets with cell pins in an OpenROAD
-database stop the router's write-back; the kit's notes give the way that
+database stop the router's write-back; the sign-off command's notes on closing (``signoff help closing``, ECOs) give the way that
 works, a scratch session read from the DEF in which the held nets are
 special, the route of the others, and their wiring spliced back into the
 DEF. That is the next change to the closure's flow, with the same hold in
@@ -472,7 +472,7 @@ What limits the structure
   ``probe-7`` showed the router converging around held trunk wires (18
   markers after 20 iterations) but crashing as it wrote back a database
   whose special nets have cell pins, so the hold must go through a DEF
-  session, as the kit's notes describe.
+  session, as those notes describe.
 - The ECO stage's reroutes can leave markers that the route stage did not:
   in ``eco-2`` one net, ``net32895``, kept M3 spacing markers against
   ``VSS`` in both rounds, and the stage refuses to hand such a database on.
