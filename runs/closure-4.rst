@@ -472,7 +472,7 @@ What limits the structure
   ``probe-7`` showed the router converging around held trunk wires (18
   markers after 20 iterations) but crashing as it wrote back a database
   whose special nets have cell pins, so the hold must go through a DEF
-  session, as those notes describe.
+  session, as the sign-off command's notes on closing describe.
 - The ECO stage's reroutes can leave markers that the route stage did not:
   in ``eco-2`` one net, ``net32895``, kept M3 spacing markers against
   ``VSS`` in both rounds, and the stage refuses to hand such a database on.
