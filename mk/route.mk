@@ -1,21 +1,26 @@
-# Routing, final database and GDS: make route | final | gds
+# Routing, final database and GDS: make route | swap | eco | final | gds
 
 # Detailed routing runs for most of an hour beside other work on the machine,
 # so these stages, and any stage that they rebuild, use at most six threads.
 ROUTE_THREADS ?= 6
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-.PHONY: route swap repair final gds test-gds gds-image
+.PHONY: route swap repair eco final gds test-gds gds-image
 
-$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/5_swap.odb $(BUILD)/5_repair.odb $(BUILD)/6_final.odb $(BUILD)/6_final.gds: override FLOW_THREADS = $(ROUTE_THREADS)
+$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/5_swap.odb $(BUILD)/5_repair.odb $(BUILD)/5_eco.odb $(BUILD)/6_final.odb $(BUILD)/6_final.gds: override FLOW_THREADS = $(ROUTE_THREADS)
 
-# Global and detailed route
-ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/lib/route.tcl flow/lib/clock_guides.tcl $(FLOW_LIBRARY) constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
+# Global route and clock trunks, then the detailed route of every net in a
+# session read from DEF, where the trunk wires are held, spliced back into
+# the trunk stage's database
+ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/lib/route.tcl flow/lib/route_def.tcl flow/lib/route_scratch.tcl flow/lib/detail_route.tcl flow/lib/clock_guides.tcl flow/rtt/clock_wire.tcl $(FLOW_LIBRARY) constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
 $(STAMPS)/route.hash: FORCE | $(BUILD)/4_cts.odb
 	$(call stamp,$(ROUTE_INPUTS))
 
 $(BUILD)/5_route.odb: $(STAMPS)/route.hash
-	$(call run_logged,5_route,$(OPENROAD) flow/lib/route.tcl)
+	$(call run_logged,5_global_route,$(OPENROAD) flow/lib/route.tcl)
+	$(call run_logged,5_route_def,$(OPENROAD) flow/lib/route_def.tcl)
+	$(call run_logged,5_route_scratch,$(OPENROAD) flow/lib/route_scratch.tcl)
+	$(call run_logged,5_route,$(OPENROAD) flow/lib/detail_route.tcl)
 
 route: $(BUILD)/5_route.odb
 
@@ -40,7 +45,7 @@ swap: $(BUILD)/5_swap.odb
 # chain to the GDS: on signoff-3's routed database its first round took 35
 # minutes (30 of them in the detailed route of 241 nets) and left SS setup at
 # -45.4 ps and FF hold at -4.7 ps, against -42.6 and -0.7 before it.
-REPAIR_INPUTS := $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/lib/repair.tcl flow/lib/extract.tcl $(FLOW_LIBRARY) \
+REPAIR_INPUTS := $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/lib/repair.tcl flow/lib/clock_guides.tcl flow/lib/extract.tcl $(FLOW_LIBRARY) \
 	constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
 $(STAMPS)/repair.hash: FORCE | $(BUILD)/5_route.spef
 	$(call stamp,$(REPAIR_INPUTS))
@@ -50,9 +55,23 @@ $(BUILD)/5_repair.odb: $(STAMPS)/repair.hash
 
 repair: $(BUILD)/5_repair.odb
 
+# Hold and slew ECO, in the chain to the GDS: the repair stage's rounds on
+# the threshold stage's database, hold buffers and slew repair only, each
+# round routed again where it changed, with no router marker that the route
+# stage did not leave. It copies its input when nothing needs repair.
+ECO_INPUTS := $(BUILD)/5_swap.odb $(BUILD)/5_route.spef flow/lib/repair.tcl flow/lib/clock_guides.tcl flow/lib/extract.tcl $(FLOW_LIBRARY) \
+	constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
+$(STAMPS)/eco.hash: FORCE | $(BUILD)/5_swap.odb
+	$(call stamp,$(ECO_INPUTS))
+
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.hash
+	$(call run_logged,5_eco,env REPAIR_STAGE=eco $(OPENROAD) flow/lib/repair.tcl)
+
+eco: $(BUILD)/5_eco.odb
+
 # Fill, supplies, hand-off views and timing on extracted parasitics
-FINAL_INPUTS := $(BUILD)/5_swap.odb flow/lib/final.tcl $(FLOW_LIBRARY) constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
-$(STAMPS)/final.hash: FORCE | $(BUILD)/5_swap.odb
+FINAL_INPUTS := $(BUILD)/5_eco.odb flow/lib/final.tcl $(FLOW_LIBRARY) constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
+$(STAMPS)/final.hash: FORCE | $(BUILD)/5_eco.odb
 	$(call stamp,$(FINAL_INPUTS))
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.hash

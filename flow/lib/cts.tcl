@@ -16,15 +16,14 @@ estimate_parasitics -placement
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 flow_read_sdc $sdc_func
-# Wires of the SRAM taps and of the tree's top levels ran past 100 um and
-# their transitions past 140 ps at SS, so long clock wires get buffers
-repair_clock_nets -max_wire_length $clock_max_wire
-estimate_parasitics -placement
 # Hold buffers and moved cells left data slews up to 155 ps on wide enables
 repair_design -slew_margin 10 -cap_margin 10
-# A 5 ps hold margin beside the 10 ps of uncertainty: with 15 ps the stitched
-# chains took 6,794 hold buffers, with 5 ps 2,784
-repair_timing -setup -hold -setup_margin 10 -hold_margin 5 -max_utilization 75
+# A 15 ps hold margin beside the 10 ps of uncertainty. The trunk's long nets
+# read slower on the global router's wires than on the placement estimate,
+# unevenly: with 5 ps here the route stage found 2,258 hold endpoints and its
+# repair on global-route parasitics ran for over 40 minutes; with 15 ps it
+# found 1,301, fixed with 3 buffers and resizing.
+repair_timing -setup -hold -setup_margin 10 -hold_margin 15 -max_utilization 75
 detailed_placement
 check_placement -verbose
 global_connect

@@ -4,7 +4,7 @@ source flow/lib/util.tcl
 flow_stage_begin final
 
 flow_read_kit $corners
-flow_read_db $build_dir/5_swap.odb
+flow_read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 flow_read_sdc $sdc_func
 set_propagated_clock [all_clocks]
@@ -76,6 +76,39 @@ foreach corner $corners {
     tee -file $path -append -quiet "report_checks -scenes $corner -path_delay min_max -group_path_count 3 -format full_clock_expanded"
 }
 report_clock_skew
+
+# Clock transitions on the extracted wires at every input of the clock
+# network, registers, gates, macros and the trunk's own buffers alike
+set block [ord::get_db_block]
+set queue [lmap port {clk ring_clk} {[$block findBTerm $port] getNet}]
+set seen [dict create]
+set clock_pins {}
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        lappend clock_pins [list [get_full_name $pin] [get_property $pin slew_max]]
+        if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+}
+set clock_pins [lsort -real -decreasing -index 1 $clock_pins]
+set over 0
+foreach entry $clock_pins {
+    if {[lindex $entry 1] > 60.0} { incr over }
+}
+puts [format "flow: clock network inputs at SS: %d of %d over 60 ps, worst %.1f ps at %s" \
+    $over [llength $clock_pins] [lindex $clock_pins 0 1] [lindex $clock_pins 0 0]]
 
 set seconds [expr {([clock milliseconds] - $stage_start) / 1000.0}]
 puts [format "flow: final done in %.0f s, peak memory %s" $seconds [flow_peak_memory]]

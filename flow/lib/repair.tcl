@@ -1,12 +1,30 @@
 # Repair stage on the routed database: slews, setup and hold on extracted
 # parasitics in rounds, each legalised, routed again where it changed and
-# extracted afresh
+# extracted afresh.
+#
+# With REPAIR_STAGE=eco it is the hold and slew ECO in the chain to the GDS:
+# it starts from the threshold stage's database, whose wires are those of
+# the route stage, repairs slews and hold only (setup is the threshold
+# stage's), and writes 5_eco.odb, or the database it started from when
+# nothing needs repair.
 source $::env(BLOCK_SETUP)
 source flow/lib/util.tcl
-flow_stage_begin repair
+set repair_name repair
+set repair_start $build_dir/5_route.odb
+set repair_moves {-setup -hold -setup_margin 5 -hold_margin 2}
+set rounds 3
+if {[info exists ::env(REPAIR_STAGE)] && $::env(REPAIR_STAGE) eq "eco"} {
+    set repair_name eco
+    set repair_start $build_dir/5_swap.odb
+    # Hold is repaired to 4 ps on estimated wires: with 2 ps, signoff-15's
+    # ECO rounds met FF hold on their extraction at -0.3, -1.2 and +0.6 ps
+    set repair_moves {-hold -hold_margin 4}
+    set rounds 4
+}
+flow_stage_begin $repair_name
 
 flow_read_kit $corners
-flow_read_db $build_dir/5_route.odb
+flow_read_db $repair_start
 set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 source $grade_dir/clock_layers.tcl
@@ -17,6 +35,15 @@ source $grade_dir/clock_layers.tcl
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.0
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+# Clock trunk nets, whose wires the route stage held on M5 to M7: a marker
+# between one and another net routes the other net again, since a trunk net
+# routed again on its own guides leaves the trunk layers (signoff-15's first
+# ECO round took clock_trunk_net_clk_1_160 from 98.8% to 82.1%)
+source flow/lib/clock_guides.tcl
+set repair_trunks [dict create]
+foreach net [clock_gate_nets $block] {
+    dict set repair_trunks [$net getName] 1
+}
 
 # The kit has one set of extraction rules, so every corner reads the same
 # file. The SDC is read again after it, since the port budgets count from
@@ -258,21 +285,151 @@ proc repair_windows {value window} {
     return [list $index]
 }
 
+# Drivers of data nets whose loads stay over the slew limit, less a margin,
+# after repair_design, sized up in steps on the parasitics that the round
+# started from. repair_design judges a net by the estimate of its placement:
+# in signoff-13 it found net19198 (a BUFx3 driving 52 um down the central
+# strip) over the limit on the extracted wires, 130.3 ps at SS as in the
+# sign-off, and left it as it was in both rounds. On those wires a BUFx4f
+# gave 117.5 ps, a BUFx6f 106.0 ps and a BUFx12f 96.5 ps. A driver gets the
+# smallest drive of its function and threshold voltage that brings its
+# slowest load under the target, or the strongest there is.
+proc repair_drive_strength {master_name} {
+    if {![regexp {^(.+?)x(p?)([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master_name -> function point digits fast suffix]} {
+        return ""
+    }
+    set drive [expr {$point eq "p" ? double("0.$digits") : double($digits)}]
+    return [list $function $suffix $drive]
+}
+
+proc repair_stronger_masters {master_name} {
+    global dont_use stronger_masters
+    if {[info exists stronger_masters($master_name)]} {
+        return $stronger_masters($master_name)
+    }
+    set stronger {}
+    set own [repair_drive_strength $master_name]
+    if {$own ne ""} {
+        lassign $own function suffix drive
+        set own_master [[ord::get_db] findMaster $master_name]
+        set own_pins [lsort [lmap mterm [$own_master getMTerms] {$mterm getName}]]
+        foreach lib [[ord::get_db] getLibs] {
+            foreach master [$lib getMasters] {
+                set name [$master getName]
+                set other [repair_drive_strength $name]
+                if {$other eq "" || [lindex $other 0] ne $function || [lindex $other 1] ne $suffix
+                    || [lindex $other 2] <= $drive} {
+                    continue
+                }
+                set barred 0
+                foreach pattern $dont_use {
+                    if {[string match $pattern $name]} {
+                        set barred 1
+                    }
+                }
+                if {$barred || [lsort [lmap mterm [$master getMTerms] {$mterm getName}]] ne $own_pins} {
+                    continue
+                }
+                lappend stronger [list $name [lindex $other 2] [$master getWidth]]
+            }
+        }
+    }
+    set stronger_masters($master_name) [lmap entry [lsort -real -index 1 [lsort -integer -index 2 $stronger]] {lindex $entry 0}]
+    return $stronger_masters($master_name)
+}
+
+# Slowest input slew in ps over a net's loads, with the pin
+proc repair_net_slew {net} {
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $name
+        }
+    }
+    return [list $worst $worst_pin]
+}
+
+proc repair_slow_drivers {limit margin} {
+    set block [ord::get_db_block]
+    set target [expr {$limit - $margin}]
+    set resized 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+        lassign [repair_net_slew $net] slew pin
+        if {$slew <= $limit} continue
+        set start_master [[$driver getMaster] getName]
+        set best_master $start_master
+        set best_slew $slew
+        foreach master_name [repair_stronger_masters $start_master] {
+            replace_cell [get_cells [$driver getName]] $master_name
+            set trial [lindex [repair_net_slew $net] 0]
+            if {$trial < $best_slew} {
+                set best_master $master_name
+                set best_slew $trial
+            }
+            if {$trial <= $target} break
+        }
+        if {[[$driver getMaster] getName] ne $best_master} {
+            replace_cell [get_cells [$driver getName]] $best_master
+        }
+        puts [format "flow: slew at %s %.1f ps: driver %s from %s to %s, %.1f ps" \
+            $pin $slew [$driver getName] $start_master $best_master $best_slew]
+        if {$best_master ne $start_master} {
+            incr resized
+        }
+    }
+    return $resized
+}
+
+set data_limit ""
+foreach line [split [read [open $grade_dir/grade.txt]] \n] {
+    regexp {^data_transition_ps ([0-9.]+)$} $line -> data_limit
+}
+if {$data_limit eq ""} {
+    error "flow: no data_transition_ps in $grade_dir/grade.txt"
+}
+
 repair_read_parasitics $build_dir/5_route.spef
-flow_report 5_repair_before
+flow_report 5_${repair_name}_before
 set figures [repair_figures]
 repair_report_figures "repair before" $figures
 set best_round 0
 set latest 0
 set best_left [dict get $figures left]
-set best_database $build_dir/5_route.odb
+set best_database $repair_start
+set round_markers [dict create 0 0]
+set idle 0
 
-# Each round goes on while it gains. A round that ends worse than the best
-# so far is not kept: the stage writes the best round's database.
-set rounds 3
+# Rounds go on while something is left, each from the database of the one
+# before, and the stage writes the best round's database. A round that gains
+# less than 1.0 on the best so far counts as idle, and two idle rounds in a
+# row stop the stage; a round that leaves less than the best is kept even so,
+# and one that leaves nothing always. In signoff-15's ECO (eco-3, eco-4) the
+# first round traded hold misses for slews over the limit (FF hold -1.2 ps
+# and 9 slews against -3.4 ps and none), which the next round repaired, and a
+# third round that met FF hold (+0.6 ps) was not kept over one at -0.3 ps.
 set route_iterations 20
 set route_violations_left 50
 set markers_report $build_dir/reports/5_route_drc.rpt
+# In the chain to the GDS no round may leave a router marker that the route
+# stage did not
+if {$repair_name eq "eco"} {
+    set route_violations_left [expr {[file exists $markers_report] ? [repair_marker_count $markers_report] : 0}]
+}
 for {set round 1} {$round <= $rounds} {incr round} {
     if {[dict get $figures left] == 0} {
         puts "flow: repair round $round not needed, nothing left to repair"
@@ -289,7 +446,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_design -slew_margin 10 -cap_margin 10
     # Removing a buffer joins two routed nets, and the incremental global
     # router stopped with GRT-0703 on joining their routes
-    repair_timing -setup -hold -setup_margin 5 -hold_margin 2 -max_utilization 75 -skip_buffer_removal
+    repair_timing {*}$repair_moves -max_utilization 75 -skip_buffer_removal
+    set drivers [repair_slow_drivers $data_limit 10]
+    puts "flow: repair round $round: $drivers drivers sized up for loads over $data_limit ps"
 
     # Only new and resized cells move in legalisation
     set locked {}
@@ -364,12 +523,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set markers [read $report]
         close $report
         foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
-            repair_add_net dirty $block [string map {\\ ""} $name]
+            set name [string map {\\ ""} $name]
+            if {![dict exists $repair_trunks $name]} {
+                repair_add_net dirty $block $name
+            }
         }
+    }
+    # A round that changed no cell, after a route without markers, has
+    # nothing to route again
+    if {[tcl::mathop::+ {*}[dict values $counts]] == 0 && [dict size $dirty] == 0} {
+        global_route -end_incremental
+        puts "flow: repair round $round changed no cell, stopping"
+        break
     }
     set stranded [repair_stranded_nets $block $dirty]
     foreach name $stranded {
-        repair_add_net dirty $block $name
+        if {![dict exists $repair_trunks $name]} {
+            repair_add_net dirty $block $name
+        }
     }
     dict for {name net} $dirty {
         set wire [$net getWire]
@@ -388,7 +559,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # Detailed route of the nets without wires. Should a routed net still
     # stop it with DRT-1231, that net loses its wire too and the route runs
     # again.
-    set markers_report $build_dir/reports/5_repair_${round}_drc.rpt
+    set markers_report $build_dir/reports/5_${repair_name}_${round}_drc.rpt
     set start [clock seconds]
     for {set attempt 1} {1} {incr attempt} {
         set code [catch {
@@ -423,46 +594,63 @@ for {set round 1} {$round <= $rounds} {incr round} {
         error "flow: nets left unrouted in repair round $round"
     }
     # The markers that stay are listed for sign-off rather than stopping the
-    # flow, within the same allowance as the route stage
+    # flow, within the same allowance as the route stage. Markers over it
+    # count against the round like slews, and the next round routes their
+    # nets again: in signoff-14 the first ECO round left 4 markers after a
+    # route stage that had left none, and the stage stopped there.
     set violations [repair_marker_count $markers_report]
     puts "flow: repair round $round left $violations routing violations, see $markers_report"
-    if {$violations > $route_violations_left} {
-        write_db $build_dir/5_repair_failed.odb
-        error "flow: repair round $round ended with $violations routing violations"
-    }
+    set extra_markers [expr {max(0, $violations - $route_violations_left)}]
+    dict set round_markers $round $extra_markers
 
-    set database $build_dir/5_repair_$round.odb
+    set database $build_dir/5_${repair_name}_$round.odb
     write_db $database
     set start [clock seconds]
     repair_extract $database [file rootname $database].spef
     repair_read_parasitics [file rootname $database].spef
     puts "flow: repair round $round extraction done in [expr {[clock seconds] - $start}] s"
     set figures [repair_figures]
+    dict set figures left [expr {[dict get $figures left] + $extra_markers}]
     repair_report_figures "repair round $round in [expr {[clock seconds] - $round_start}] s" $figures
+    if {$extra_markers} {
+        puts "flow: repair round $round: $extra_markers routing violations over the route stage's $route_violations_left"
+    }
     set latest $round
 
     set left [dict get $figures left]
-    if {$left < $best_left - 1.0} {
+    set gain [expr {$best_left - $left}]
+    if {$left < $best_left} {
         set best_round $round
         set best_left $left
         set best_database $database
+    }
+    if {$gain >= 1.0 || $left == 0} {
+        set idle 0
     } else {
-        puts "flow: repair round $round gained nothing, stopping"
-        break
+        incr idle
+        puts [format "flow: repair round %d gained %.1f, under 1.0 (idle round %d)" $round $gain $idle]
+        if {$idle >= 2} {
+            puts "flow: repair stops after two rounds without gain"
+            break
+        }
     }
 }
 if {$round > $rounds && [dict get $figures left] > 0} {
     puts "flow: repair stopped after $rounds rounds with violations left"
 }
 
-flow_report 5_repair
+if {[dict get $round_markers $best_round] > 0} {
+    error "flow: the best repair round, $best_round, leaves [dict get $round_markers $best_round] routing violations over the route stage's $route_violations_left"
+}
+
+flow_report 5_$repair_name
 flow_clock_slew_report
 if {$best_round == $latest} {
-    flow_stage_end 5_repair.odb
+    flow_stage_end 5_$repair_name.odb
 } else {
     # The last round made it worse, so the best one before it stands
     puts "flow: repair keeps round $best_round, reports above are of round $latest"
-    file copy -force $best_database $build_dir/5_repair.odb
+    file copy -force $best_database $build_dir/5_$repair_name.odb
     puts [format "flow: repair done in %.0f s, peak memory %s" \
         [expr {([clock milliseconds] - $stage_start) / 1000.0}] [flow_peak_memory]]
 }

@@ -1,10 +1,17 @@
-# Routing stage: global route, antenna check, detailed route
+# Routing stage: global route, repair, and the clock trunks routed alone
 source $::env(BLOCK_SETUP)
 source flow/lib/util.tcl
-flow_stage_begin route
+flow_stage_begin global_route
 
 flow_read_kit $corners
 flow_read_db $build_dir/4_cts.odb
+# Trunk nets timed as in the clock stage until they are routed
+source flow/lib/clock_guides.tcl
+source $grade_dir/clock_layers.tcl
+source flow/rtt/clock_wire.tcl
+clock_wire_rc
+set trunk_estimate $build_dir/5_trunk_estimate
+puts "flow: [clock_trunk_estimate [ord::get_db_block] $trunk_estimate $corners] trunk nets timed on the clock stage's estimate"
 # Global-route estimates with the extracted wires' capacitance
 flow_scale_wire_capacitance $wire_capacitance_scale
 # Inputs on clk are repaired for hold with a margin of their own (see the SDC)
@@ -48,7 +55,7 @@ if {$overflow > $route_overflow_left} {
 # missed break the slew limit, so the design is repaired before the timing.
 # Each repair is legalised and its moved nets routed again.
 set start [clock seconds]
-estimate_parasitics -global_routing
+clock_trunk_parasitics $trunk_estimate $corners
 # Port budgets count from the mean clock arrival, which grows with the
 # routed clock wires: read with the placement estimate, the inputs showed
 # hold misses of up to 23 ps that sign-off, reading the SDC on its own
@@ -65,7 +72,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_grt_congestion_design.rpt
 
-estimate_parasitics -global_routing
+clock_trunk_parasitics $trunk_estimate $corners
 # Margins from signoff-1, where the extracted wires cost the worst setup
 # path 31 ps against global route and left FF hold 2 ps short with a 5 ps
 # margin. With a 15 ps hold margin, 4,161 endpoints needed buffers and the
@@ -77,38 +84,18 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 check_placement -verbose
 puts "flow: repair on global route done in [expr {[clock seconds] - $start}] s"
 
-estimate_parasitics -global_routing
+clock_trunk_parasitics $trunk_estimate $corners
 flow_report 5_grt
 flow_clock_slew_report
 
 # Clock trunks on the clock layers
-source flow/lib/clock_guides.tcl
 puts "flow: [clock_gate_guides [ord::get_db_block]] clock trunk nets guided on M5 to M7"
 write_db $build_dir/5_grt.odb
 
 # The kit's technology LEF has no antenna rules, so this check finds nothing
 check_antennas -report_file $build_dir/reports/5_grt_antennas.rpt
 
-# Detailed route. The markers fell from 20,122 to 13 by the 16th iteration
-# and stayed there, so the router stops at 20 and the repair stage takes the rest.
-set route_iterations 20
-set route_violations_left 50
-set start [clock seconds]
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
-puts "flow: detailed route done in [expr {[clock seconds] - $start}] s"
-
-check_antennas -report_file $build_dir/reports/5_route_antennas.rpt
-if {![design_is_routed]} {
-    error "flow: nets left unrouted"
-}
-# A few stubborn markers are left to the repair stage, which routes their
-# nets again from scratch: 13 stayed from the 16th to past the 32nd
-# iteration in the first full route, and the router does not leave them
-set violations [detailed_route_num_drvs]
-puts "flow: $violations routing violations after the last iteration"
-if {$violations > $route_violations_left} {
-    write_db $build_dir/5_route_failed.odb
-    error "flow: detailed route ended with $violations violations, see $build_dir/reports/5_route_drc.rpt"
-}
-
-flow_stage_end 5_route.odb
+# Clock trunks alone. The markers that their ten iterations leave, at the
+# edges of the blockages, are cleared in the detailed route of every net.
+route_clock_trunks [ord::get_db_block] 10
+flow_stage_end 5_trunks.odb

@@ -52,8 +52,6 @@ set input_hold_margin 12
 # parasitics, in ps
 set swap_setup_margin 5
 
-# Clock tree: longest clock wire between buffers, in um
-set clock_max_wire 40
 set sdc_func constraints/rtt_func.sdc
 set sdc_shift constraints/rtt_shift.sdc
 set async_inputs {rst_n ring_rst_n}
