@@ -5,9 +5,9 @@
 ROUTE_THREADS ?= 6
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-.PHONY: route swap repair eco final gds test-gds gds-image
+.PHONY: route swap repair eco clear final gds test-gds gds-image
 
-$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/5_swap.odb $(BUILD)/5_repair.odb $(BUILD)/5_eco.odb $(BUILD)/6_final.odb $(BUILD)/6_final.gds: override FLOW_THREADS = $(ROUTE_THREADS)
+$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/5_swap.odb $(BUILD)/5_repair.odb $(BUILD)/5_eco.odb $(BUILD)/5_clear.odb $(BUILD)/6_final.odb $(BUILD)/6_final.gds: override FLOW_THREADS = $(ROUTE_THREADS)
 
 # Global route and clock trunks, then the detailed route of every net in a
 # session read from DEF, where the trunk wires are held, spliced back into
@@ -69,9 +69,23 @@ $(BUILD)/5_eco.odb: $(STAMPS)/eco.hash
 
 eco: $(BUILD)/5_eco.odb
 
+# Marker clearing, in the chain to the GDS: each router marker that the
+# ECO stage's kept round left between a signal net and a supply via stack is
+# cleared by routing that net again with the stack's landing blocked round on
+# its layer; no cell changes. It copies its input when no marker is left or
+# the route clears none.
+CLEAR_INPUTS := $(BUILD)/5_eco.odb flow/lib/clear.tcl flow/lib/clock_guides.tcl $(FLOW_LIBRARY) $(KIT)/grade.txt
+$(STAMPS)/clear.hash: FORCE | $(BUILD)/5_eco.odb
+	$(call stamp,$(CLEAR_INPUTS))
+
+$(BUILD)/5_clear.odb: $(STAMPS)/clear.hash
+	$(call run_logged,5_clear,$(OPENROAD) flow/lib/clear.tcl)
+
+clear: $(BUILD)/5_clear.odb
+
 # Fill, supplies, hand-off views and timing on extracted parasitics
-FINAL_INPUTS := $(BUILD)/5_eco.odb flow/lib/final.tcl $(FLOW_LIBRARY) constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
-$(STAMPS)/final.hash: FORCE | $(BUILD)/5_eco.odb
+FINAL_INPUTS := $(BUILD)/5_clear.odb flow/lib/final.tcl $(FLOW_LIBRARY) constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
+$(STAMPS)/final.hash: FORCE | $(BUILD)/5_clear.odb
 	$(call stamp,$(FINAL_INPUTS))
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.hash

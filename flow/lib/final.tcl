@@ -4,7 +4,7 @@ source flow/lib/util.tcl
 flow_stage_begin final
 
 flow_read_kit $corners
-flow_read_db $build_dir/5_eco.odb
+flow_read_db $build_dir/5_clear.odb
 set ::clock_tree_built 1
 flow_read_sdc $sdc_func
 set_propagated_clock [all_clocks]

@@ -430,6 +430,9 @@ set markers_report $build_dir/reports/5_route_drc.rpt
 if {$repair_name eq "eco"} {
     set route_violations_left [expr {[file exists $markers_report] ? [repair_marker_count $markers_report] : 0}]
 }
+# The marker report of each round, so that the kept round's goes to the
+# marker clearing after the ECO stage
+set round_reports [dict create 0 $markers_report]
 for {set round 1} {$round <= $rounds} {incr round} {
     if {[dict get $figures left] == 0} {
         puts "flow: repair round $round not needed, nothing left to repair"
@@ -602,6 +605,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts "flow: repair round $round left $violations routing violations, see $markers_report"
     set extra_markers [expr {max(0, $violations - $route_violations_left)}]
     dict set round_markers $round $extra_markers
+    dict set round_reports $round $markers_report
 
     set database $build_dir/5_${repair_name}_$round.odb
     write_db $database
@@ -645,6 +649,13 @@ if {[dict get $round_markers $best_round] > 0} {
 
 flow_report 5_$repair_name
 flow_clock_slew_report
+set kept_report [dict get $round_reports $best_round]
+if {[file exists $kept_report]} {
+    file copy -force $kept_report $build_dir/reports/5_${repair_name}_drc.rpt
+} else {
+    # A route without a marker report leaves none to clear
+    close [open $build_dir/reports/5_${repair_name}_drc.rpt w]
+}
 if {$best_round == $latest} {
     flow_stage_end 5_$repair_name.odb
 } else {
