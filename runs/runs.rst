@@ -125,6 +125,13 @@ signoff-15          876e18e   stopped         n/a       n/a        n/a       0  
 probe-10            1976c8d   probe           n/a       n/a        n/a       n/a       280    n/a
 eco-3               1976c8d   sign-off        +4.9      0.0        -0.32 FF  n/a       7      n/a
 eco-4               6fdaacb   ECO rounds      +4.3      0.0        -1.2 FF   n/a       3      n/a
+signoff-16          cc9bda9   ECO rounds      +4.9      0.0        +4.0 FF   n/a       1      n/a
+ci-17               cc9bda9   placement       n/a       n/a        n/a       n/a       n/a    n/a
+signoff-17          cc9bda9   sign-off        +4.9      0.0        +4.03 FF  0         1      13,320 (67.5%)
+clear-1             3885d1f   marker clear    n/a       n/a        n/a       n/a       0      n/a
+eco-5               3885d1f   sign-off        +4.9      0.0        +4.0 FF   n/a       0      13,320 (67.5%)
+signoff-18          3885d1f   stopped         n/a       n/a        n/a       n/a       n/a    n/a
+ci-18               3885d1f   placement       n/a       n/a        n/a       n/a       n/a    n/a
 ==================  ========  ==============  ========  =========  ========  ========  =====  =================
 
 ``*`` ``cts-3`` and the global routes on its database used the flow of
@@ -353,6 +360,39 @@ nets routed again (no trunk net), 91 minutes, 3 markers, setup +4.3 ps,
 FF hold -1.2 ps and 9 data pins over 120 ps on its extraction, so the
 stage kept its input; the trunk check on that round's database passes,
 434 of 434 trunk nets at 90% or more (lowest 90.4%).
+``signoff-16`` is ``make signoff`` of ``cc9bda9`` at twelve threads in a
+copy of ``eco-3``'s build folder, resumed from its route by the content
+stamps (extraction and threshold stage again). Its ECO stage ran two
+rounds (79 and 14 cells, 173 and 65 nets routed again, 87 minutes): setup
++4.9 ps and FF hold +4.0 ps on its extraction, no data pin over 120 ps,
+one router marker (M3 spacing, net ``_14622_`` against ``VSS`` at x =
+55.43 um, y = 83.16 um), and the trunk check passed on its database (434
+of 434, lowest 90.4%). Its own checks passed (6 of 6), but the machine
+stopped before the sign-off's verdict line was read, and the log was lost
+with the build folder. ``ci-17`` is the CI command on a clean clone of
+``cc9bda9`` with an empty home: ``ci: 2 passed, 0 failed``, 17.5 minutes.
+``signoff-17`` is ``make signoff`` on a clean clone of ``cc9bda9`` beside
+the locked limits at twelve threads (``FLOW_THREADS=12
+ROUTE_THREADS=12``), uninterrupted, in about two hours: the scratch route
+left 22 markers in 2,312 s, the ECO stage two rounds in 2,235 s, the same
+figures as ``signoff-16``. It ends in ``SIGNOFF FAIL rtt (not signed
+off): 27 passed; failed: routing`` on that one marker alone (``fail
+rules/Metal_Spacing/M3: 1 ... VSS and _14622_ at 55.432 83.160 um``), with
+setup +4.94 ps and hold +4.03 ps in the sign-off's figures, 89.5 mW; every
+own check passes (6 of 6): the trunk check on 434 nets, lowest 90.4%
+(``clock_trunk_net_clk_2_28``), and the clock-transition check on 8,848
+inputs, slowest 52.2 ps at SS. ``clear-1`` is the marker-clearing stage
+of ``3885d1f`` run by hand at twelve threads on a copy of ``signoff-17``'s
+build folder: it blocked the ``VSS`` stack's M3 landing round (55.263 to
+55.497 um, 83.071 to 83.249 um) and routed ``_14622_`` again, 1 marker to
+0, in 452 s. ``eco-5`` is ``make signoff`` of ``3885d1f`` going on from
+``clear-1`` in that copy, with the ECO and clearing stamps brought up to
+date by hand: the final stage read SS setup +4.9 ps, FF hold +4.0 ps and
+0 of 8,848 clock-network inputs over 60 ps (slowest 52.2 ps); its
+sign-off verdict is given in the README when it was read. ``signoff-18``,
+``make signoff`` on a clean clone of ``3885d1f``, was stopped within a
+minute, since it could not end within the session. ``ci-18`` is the CI
+command on a clean clone of ``3885d1f``.
 
 Records:
 

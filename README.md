@@ -30,7 +30,7 @@ change the flow, and `c2c8338` brings back every stage input of
 `32b3e2c`; what stays of them is the own clock-transition check (with its
 bad input and a pending tool row), documents and run records. The later
 closure commits `c6c59f1`, `399309e`, `aacd81e`, `876e18e`, `3671d33`, `1976c8d`,
-`6a24d0f` and `6fdaacb` are joined to the main line without their files. So
+`6a24d0f` and `6fdaacb` are joined to the main line without their files. Since `cc9bda9` main's stage inputs are the closure's flow, not release 1.2's (see Status). So
 `signoff-7` is the release run and every figure below comes from
 it unless the table names another run of
 `runs/runs.rst`. The hand-off views and the integration notes come from
@@ -158,8 +158,28 @@ under the via stacks; the stage kept that round over a third that met FF
 hold (+0.6 ps), and its sign-off ends in `SIGNOFF FAIL rtt: 27 passed;
 failed: slack` on one FF hold path at -0.32 ps, with routing, DRC, LVS and
 IR drop passing; the trunk check fails on `clk_1_160`. With `6fdaacb`'s ECO round (`eco-4`, on a copy) the trunk check passes after the ECO, 434 of 434 (lowest 90.4%), with 3 markers, but that round missed FF hold (-1.2 ps) and was not kept.
-These commits are joined to the main line without their files, so the
-flow stays that of release 1.2.
+These commits were joined to the main line without their files; `cc9bda9`
+then brought the closure's flow onto main (next paragraph).
+
+Main's flow is now the interleaved trunk again, the candidate for release
+1.3 (`cc9bda9`, with the ECO stage of `6fdaacb` repairing hold to 4 ps and
+keeping a round that leaves less, and `3885d1f`, a marker-clearing stage
+after the ECO). `signoff-17`, one uninterrupted `make signoff` of
+`cc9bda9` from a clean checkout beside the locked limits at twelve threads
+(about two hours), ends in `SIGNOFF FAIL rtt: 27 passed; failed: routing`
+on one router marker alone, M3 spacing between net `_14622_` and the `VSS`
+via stack's landing at x = 55.43 um, y = 83.16 um. Every other check of
+the command passes, with setup +4.9 ps and hold +4.03 ps (FF), and so do
+all six own checks: the trunk check on all 434 trunk nets of the final
+database (lowest 90.4%), and every clock-network input within 60 ps at SS
+(8,848 inputs, slowest 52.2 ps). The stage of `3885d1f` routes such a net
+again with the landing blocked round on its layer; on a copy of
+`signoff-17`'s build (`clear-1`) it took the marker count from 1 to 0 in
+452 s, and `eco-5` runs the final stage and the sign-off on that database
+(see `runs/runs.rst`). No uninterrupted `make signoff` of `3885d1f` has run
+yet (`signoff-18` was stopped at its start for lack of time), so release
+1.2 stays the release and its figures above stand. Main's flow is not
+release 1.2's: `git checkout 32b3e2c` rebuilds release 1.2.
 
 `runs/closure-2.rst` records each miss of `signoff-3` with the tool's
 lines, the probe or trial that found its cause, the fix and the figures
@@ -180,6 +200,10 @@ its shortest passing and longest failing net.
 
 Open:
 
+- Release 1.3: one uninterrupted `make signoff` of `3885d1f` (about two
+  hours and ten minutes at twelve threads) to show SIGNOFF PASS with the
+  marker-clearing stage, then `make views` and the figures of this README,
+  `doc/integration.rst` and `doc/plan.rst`'s clocking section from it.
 - Clock trunks: 412 of 493 trunk nets under 90% on M5 to M7 in the
   release. Nearly all are nets of a few microns into clock gates, which the
   tree builder's clusters make because the gates lie about 3 um apart. The
