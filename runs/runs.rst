@@ -389,10 +389,13 @@ build folder: it blocked the ``VSS`` stack's M3 landing round (55.263 to
 ``clear-1`` in that copy, with the ECO and clearing stamps brought up to
 date by hand: the final stage read SS setup +4.9 ps, FF hold +4.0 ps and
 0 of 8,848 clock-network inputs over 60 ps (slowest 52.2 ps); its
-sign-off verdict is given in the README when it was read. ``signoff-18``,
+sign-off ends in ``SIGNOFF PASS rtt: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`` and its own checks pass, 6 of
+6 (trunk 434 of 434, lowest 90.4%). ``signoff-18``,
 ``make signoff`` on a clean clone of ``3885d1f``, was stopped within a
 minute, since it could not end within the session. ``ci-18`` is the CI
-command on a clean clone of ``3885d1f``.
+command on a clean clone of ``3885d1f`` with an empty home: ``ci: 2
+passed, 0 failed``.
 
 Records:
 
@@ -423,6 +426,10 @@ Records:
   trunk report of ``signoff-14``'s routed database and ``probe-7``'s stop
 - ``trunk_layers.rpt``: the clock-trunk layer report of ``signoff-7``'s
   final database, from the check of ``32b3e2c``
+- ``signoff-17.txt``: excerpts of ``signoff-17``, ``clear-1``, ``eco-5``
+  and ``ci-18``: stage lines, verdicts, own checks
+- ``trunk_layers_eco-5.rpt``: the clock-trunk layer report of ``eco-5``'s
+  final database
 - ``signoff.csv``: the main figures of ``signoff-7``, written by
   ``signoff run --record`` for its record check
 - ``rtt_layout.png``: the floorplan picture of ``signoff-7``'s final database

@@ -175,8 +175,14 @@ database (lowest 90.4%), and every clock-network input within 60 ps at SS
 (8,848 inputs, slowest 52.2 ps). The stage of `3885d1f` routes such a net
 again with the landing blocked round on its layer; on a copy of
 `signoff-17`'s build (`clear-1`) it took the marker count from 1 to 0 in
-452 s, and `eco-5` runs the final stage and the sign-off on that database
-(see `runs/runs.rst`). No uninterrupted `make signoff` of `3885d1f` has run
+452 s, and `eco-5`, `make signoff` of `3885d1f` going on from that
+database, ends in `SIGNOFF PASS rtt: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`, with all six own checks passing
+(trunk 434 of 434, lowest 90.4%, report `runs/trunk_layers_eco-5.rpt`;
+clock-network inputs at SS slowest 52.2 ps; SS setup +4.9 ps, FF hold
++4.0 ps in the final stage). It is not a clean run: its build folder was
+`signoff-17`'s, with the ECO and clearing stamps brought up to date by hand
+(`runs/signoff-17.txt`). No uninterrupted `make signoff` of `3885d1f` has run
 yet (`signoff-18` was stopped at its start for lack of time), so release
 1.2 stays the release and its figures above stand. Main's flow is not
 release 1.2's: `git checkout 32b3e2c` rebuilds release 1.2.
