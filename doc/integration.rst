@@ -11,8 +11,8 @@ on M9. The behaviour at every port is specified in the interface
 specification.
 
 Unless a figure names another run, it comes from the final database of run
-``signoff-7``, the release run (its design is that of release 1.2), through
-the views that ``make views`` wrote from it in run ``views-1`` and printed
+``signoff-19``, the run of release 1.3, through the views that ``make
+views`` wrote from it in run ``views-2`` and printed
 in ``build/rtt/views/views.log``. Figures that rest on the typical-only SRAM
 views are estimates, and are marked as such.
 
@@ -90,7 +90,7 @@ The north and south links lie over and under the central strip, and the
 east and west links at the router's height, so the link ranges of
 neighbouring tiles face each other. The two ends of one signal are not at
 the same position, though, because the pin placer orders each edge on its
-own. In ``signoff-7`` an output and the input it drives on the neighbour are
+own. In ``signoff-19`` an output and the input it drives on the neighbour are
 up to 30.9 um apart along the edge between north and south (4.8 um on
 average going north, 7.7 um going south), and up to 7.3 um between east and
 west (about 2.6 um on average). The chip therefore needs a routing channel
@@ -142,34 +142,35 @@ form a chip-level timer uses: the clock tree latency from the clock pin, a
 setup and hold check for every input and a clock-to-output delay for every
 output.
 
-Clock latency of run ``signoff-7``, from the clock pin to the register
+Clock latency of run ``signoff-19``, from the clock pin to the register
 clock pins, as the Liberty models carry it (no derate), with the derated
 mean arrival that the port budgets count from:
 
 ==========  ======  ==========  ==========  ===================
 Clock       Corner  Min (ps)    Max (ps)    Mean, derated (ps)
 ==========  ======  ==========  ==========  ===================
-clk         SS      193.4 (e)   292.7       251.4
-clk         TT      143.3 (e)   223.0       189.5
-clk         FF      114.5 (e)   184.0       154.5
-ring_clk    SS      67.3        82.5        73.7
-ring_clk    TT      50.6        60.9        55.7
-ring_clk    FF      41.4        49.5        45.7
+clk         SS      222.5 (e)   339.4       290.9
+clk         TT      167.1 (e)   254.2       217.8
+clk         FF      135.3 (e)   206.5       175.8
+ring_clk    SS      84.0        102.3       89.7
+ring_clk    TT      62.3        71.6        66.3
+ring_clk    FF      49.6        55.1        52.9
 ==========  ======  ==========  ==========  ===================
 
-(e) The shortest ``clk`` latency ends at a descriptor macro's clock pin,
-which hangs on the early tap of the tree. It rests on the typical-only SRAM
-view and is an estimate.
+(e) The shortest ``clk`` latency ends at a queue bank's clock pin: the SRAMs'
+leaf buffers join the tree two levels above the registers' gates and leaf
+buffers, so the macros are clocked early by design. It rests on the
+typical-only SRAM view and is an estimate.
 
-The slowest clock transition at SS is 48.0 ps, at the input of a tree
-buffer, and 47.5 ps at a register's clock pin (32.7 ps at TT, 25.4 ps at
-FF), all within the 60 ps limit.
+The slowest clock transition at SS is 52.2 ps, at the input of a
+first-level trunk buffer, and 47.8 ps at a register's clock pin (32.9 ps at
+TT, 26.2 ps at FF), all within the 60 ps limit.
 
 Port timing
 -----------
 
 The checks and delays below are the worst of each interface in the Liberty
-models of run ``signoff-7``. A negative setup means the data may arrive that
+models of run ``signoff-19``. A negative setup means the data may arrive that
 long after the clock edge reaches the block's clock pin, because the
 capturing registers see the edge later. A hold means the data must stay
 that long after the edge at the pin. Clock-to-output is counted from the
@@ -177,53 +178,53 @@ edge at the clock pin, at the func SDC's load (8 fF on link outputs, 4 fF on
 the others). None of these paths starts or ends at a macro in any of the
 three models, so none of them rests on the SRAM views.
 
-Inputs, run ``signoff-7``:
+Inputs, run ``signoff-19``:
 
 =====================  =====  ========  ===========  ===========  ===========  ===========
 Interface              Pins   Clock     Setup SS     Setup FF     Hold SS      Hold FF
 =====================  =====  ========  ===========  ===========  ===========  ===========
-north link             43     clk       75.9 ps      17.3 ps      115.5 ps     79.5 ps
-south link             43     clk       -77.1 ps     -61.9 ps     146.2 ps     103.1 ps
-east link              43     clk       -52.4 ps     -47.0 ps     155.8 ps     105.4 ps
-west link              43     clk       -68.8 ps     -56.1 ps     165.3 ps     109.1 ps
-injection              42     clk       -80.0 ps     -63.0 ps     163.1 ps     110.2 ps
-dispatch (ready)       1      clk       116.4 ps     52.5 ps      143.8 ps     97.0 ps
-dequeue                7      clk       -76.8 ps     -56.5 ps     168.2 ps     107.2 ps
-re-arm                 7      clk       -39.2 ps     -40.2 ps     163.8 ps     104.4 ps
-ring in                65     ring_clk  32.4 ps      11.2 ps      17.8 ps      18.5 ps
+north link             43     clk       -6.3 ps      -17.5 ps     185.5 ps     116.4 ps
+south link             43     clk       -104.6 ps    -75.8 ps     178.0 ps     115.2 ps
+east link              43     clk       -96.3 ps     -69.4 ps     183.4 ps     124.6 ps
+west link              43     clk       -103.9 ps    -75.4 ps     184.3 ps     119.8 ps
+injection              42     clk       -100.5 ps    -74.4 ps     187.8 ps     123.4 ps
+dispatch (ready)       1      clk       91.2 ps      44.8 ps      205.1 ps     131.0 ps
+dequeue                7      clk       -121.8 ps    -86.1 ps     197.9 ps     124.2 ps
+re-arm                 7      clk       -71.2 ps     -59.1 ps     195.7 ps     122.7 ps
+ring in                65     ring_clk  24.7 ps      9.0 ps       32.0 ps      24.8 ps
 =====================  =====  ========  ===========  ===========  ===========  ===========
 
-Outputs, run ``signoff-7``:
+Outputs, run ``signoff-19``:
 
 =====================  =====  ========  ===================  ===================
 Interface              Pins   Clock     Clock-to-output SS   Clock-to-output FF
 =====================  =====  ========  ===================  ===================
-north link             43     clk       478.4 to 621.5 ps    271.1 to 349.5 ps
-south link             43     clk       371.2 to 478.8 ps    212.5 to 270.7 ps
-east link              43     clk       364.6 to 503.9 ps    210.9 to 285.4 ps
-west link              43     clk       418.9 to 532.4 ps    237.6 to 297.7 ps
-injection              2      clk       352.5 to 443.9 ps    207.9 to 257.0 ps
-dispatch               63     clk       361.8 to 430.6 ps    211.6 to 250.0 ps
-dequeue                38     clk       356.2 to 664.6 ps    208.3 to 371.8 ps
-ring out               65     ring_clk  190.4 to 300.9 ps    107.1 to 163.9 ps
+north link             43     clk       549.8 to 649.7 ps    311.1 to 364.2 ps
+south link             43     clk       411.5 to 526.2 ps    233.1 to 296.6 ps
+east link              43     clk       413.7 to 541.1 ps    234.7 to 303.2 ps
+west link              43     clk       467.5 to 570.3 ps    265.6 to 315.0 ps
+injection              2      clk       413.1 to 478.7 ps    237.8 to 271.7 ps
+dispatch               63     clk       400.7 to 485.1 ps    231.1 to 274.6 ps
+dequeue                38     clk       411.6 to 705.8 ps    238.9 to 399.6 ps
+ring out               65     ring_clk  204.0 to 311.6 ps    112.4 to 167.9 ps
 =====================  =====  ========  ===================  ===================
 
 As an example, take a north link output of this tile into the south link of
-the tile above at SS. The output leaves at most 621.5 ps after the edge at
-this tile's clock pin, and the neighbour takes it up to 77.1 ps after the
-edge at its own pin. That leaves 1,000 - 621.5 + 77.1 = 455.6 ps for the
+the tile above at SS. The output leaves at most 649.7 ps after the edge at
+this tile's clock pin, and the neighbour takes it up to 104.6 ps after the
+edge at its own pin. That leaves 1,000 - 649.7 + 104.6 = 454.9 ps for the
 wire, the skew between the two tiles' clock pins, the chip's uncertainty and
 its derates. For hold at FF, the same output changes no sooner than
-271.1 ps, against a hold of 103.1 ps, so the two tiles' clock pins may
-differ by up to 168.0 ps before hold is at risk, even with no wire delay.
+311.1 ps, against a hold of 115.2 ps, so the two tiles' clock pins may
+differ by up to 195.9 ps before hold is at risk, even with no wire delay.
 
 The TT figures are in the views' log. The reset inputs have setup checks
-only: ``rst_n`` -163.7 ps against ``clk``, and ``ring_rst_n`` -4.7 ps
-against ``ring_clk`` and -174.3 ps against ``clk``, at SS. They come from
+only: ``rst_n`` -221.0 ps against ``clk``, and ``ring_rst_n`` -16.7 ps
+against ``ring_clk`` and -218.2 ps against ``clk``, at SS. They come from
 the one-period bounds of the constraints on these asynchronous wires. In
 func mode ``scan_en`` and ``test_mode`` are held at 0 and have no checks.
 The test ports are timed in the models (16 ``scan_in`` inputs at
--89.3 ps setup and 176.2 ps hold at SS), but only shift mode uses them.
+-108.0 ps setup and 193.4 ps hold at SS), but only shift mode uses them.
 
 Resets
 ======
@@ -344,12 +345,12 @@ chip that holds 2% from its bumps to every cell must count both. A chip that
 feeds each strap at a few points will also see drop along the M9 straps
 themselves, which the block's figure does not include.
 
-Run ``signoff-7``:
+Run ``signoff-19``:
 
 =======================  =====================================================
 Figure                   Value
 =======================  =====================================================
-power, workload at TT    88.5 mW (75.8 mW in the macros), about 126 mA a rail
+power, workload at TT    89.5 mW (75.8 mW in the macros), about 128 mA a rail
 static drop, VDD         1.33% (9.3 mV), at the code descriptor macro
 static drop, VSS         1.00% (7.0 mV), at the code descriptor macro
 =======================  =====================================================
@@ -376,9 +377,9 @@ Hand-off views
 
 ``make views`` writes the views from the final database into
 ``build/rtt/views/``. Each Liberty model and each mode's SDC is written in an
-OpenROAD session of its own. On the database of ``signoff-7`` (run
-``views-1``) the Liberty models and SDCs took about 8 minutes, one session
-after another at two threads each.
+OpenROAD session of its own. On the database of ``signoff-19`` (run
+``views-2``) the views took about 4 minutes, one session after another at
+two threads each.
 
 =====================  ======================  ==================================================
 View                   File                    Contents

@@ -439,102 +439,163 @@ out busy until the fabric is back.
 Clocking and scan
 =================
 
-``clk`` enters on the west edge and drives a single tree. The banks are
-clocked from an early tap of the tree, so that their 50 ps input hold is met
-with few buffers. The tap is built by hand below the root buffer: a
-``BUFx12f`` at the middle of each group's clock pins (one group for each
-stack, one for the two descriptors) and a ``BUFx8`` beside each macro's
-clock pin. One buffer for a whole stack gave 235 ps at the far banks' pins.
-Clock wires longer than 40 um get a buffer, which keeps every clock pin
-under 45 ps at SS. ``ring_clk`` enters on the north edge and drives only the
-ring stage and the ring side of the crossing. The two clocks are
-asynchronous, and every signal between them goes through ``rtt_sync``, apart
-from the held command and the read data, which are stable whenever they are
-sampled.
+``clk`` enters on the west edge and ``ring_clk`` on the north edge. The two
+clocks are asynchronous, and every signal between them goes through
+``rtt_sync``, apart from the held command and the read data, which are
+stable whenever they are sampled. Each clock drives one tree, which the
+flow's clock stage builds by its own rules (``flow/rtt/clock.tcl``) rather
+than with the tree builder, so that every clock net above the last cell
+before the registers can keep 90% of its wire on M5 to M7.
+
+The trunk target covers every clock net that drives a buffer, an inverter
+or a clock gate, from the clock pins through every buffer level, with the
+registers on the same net. Only the nets that feed nothing but registers or
+macro clock pins are leaf nets, and they run on the lower layers.
+
+Gates and leaf buffers
+----------------------
 
 Clock gates (``rtt_clock_gate`` around an ASAP7 ICG cell) sit on every link
 buffer entry, the route, fan-in and priority tables and the queue pointers.
 ``scan_en`` is the test enable of every gate. Every gate drives its own
 registers, with no buffer below it. A gate whose registers lie more than
 10 um apart is cloned, one clone for each part of a split along the longer
-side, and each gate is sized by its load (``ICGx2`` up to 3 registers,
-``ICGx3`` up to 8, ``ICGx4`` up to 16, ``ICGx8DC`` above). A link buffer
-entry, for example, has 45 flops spread over most of the receiver, and its
-gate becomes five or six clones. Every gate, the first of a split included,
-then sits at the middle of its registers. Left where the placer put it, by
-its enable logic, a gate could be 70 um from its registers; in
-``signoff-3`` 55 gated wires got repeaters and their 215 registers came 60
-to 80 ps after the other gated registers. Moved, the clock stage finds 7
-long clock wires instead of 55. The tree builder then takes the gates as
-sinks beside the registers, in one tree for each clock. A gated register is
-one gate delay later than an ungated register on the same leaf, about 30 ps
-at SS.
+side, and every gate, the first of a split included, then sits at the
+middle of its registers. A link buffer entry, for example, has 45 flops
+spread over most of the receiver, and its gate becomes five or six clones.
+Left where the placer put it, by its enable logic, a gate could be 70 um
+from its registers; in ``signoff-3`` 55 gated wires got repeaters and their
+215 registers came 60 to 80 ps after the other gated registers. Each gate
+is sized by its load: ``ICGx3`` up to 6 registers, ``ICGx4`` up to 16,
+``ICGx8DC`` above. The release has 921 gates, 549 of them clones.
 
-We first let the tree builder build below the gates, as it does by default.
-It gave each gate a root buffer and often a second level, and it gave the
-gates their own tree, balanced against the registers' tree by 40 delay
-buffers in chains. The nets from a gate to its first buffer and between the
-delay buffers are a micron or two long, and 604 of them could never carry
-90% of their wire on M5 to M7. Building the gates' tree on its own with the
-gates driving their registers made it worse, because the builder balanced
-the two trees by their number of levels only, and the gated registers came
-290 ps ahead of the rest.
+Registers on a clock's own net get leaf buffers, split by the same rule
+with at most 24 registers on a buffer (``BUFx4`` up to 8, ``BUFx8`` up to
+16, ``BUFx12f`` above), so that every register is one cell below the
+trunk, gated or not: the gates and the leaf buffers are peers, and a gated
+register is later than an ungated neighbour only by the difference of the
+two cells' delays. The release has 315 leaf buffers. Each SRAM gets a
+``BUFx8`` beside its clock pin, and these 18 buffers join the ``clk`` trunk
+above its second level, so that the SRAMs are clocked two levels ahead of
+the registers: their 50 ps input hold is then met with few buffers, and the
+read data leaves early. A tap for each stack with the leaf buffers of its
+four banks below it put 127 um of wire on the tap net and clocked the banks
+after their registers at FF.
 
-The trunk target covers every clock net that drives a buffer, an inverter
-or a clock gate, from the clock pins through every buffer level: the tree's
-upper levels, the early SRAM taps and every leaf net that feeds a gate,
-with the registers on the same net. Only the nets that feed nothing but
-registers or macro clock pins are leaf nets, and they run on the lower
-layers. At least 90% of the wire of each trunk net must be on M5 to M7.
-The global router puts nets that feed only buffers on M5 to M7 by itself.
-It takes a gate's clock input for a register clock, though, so a net into a
-gate gets its guides from the flow: a via stack at each pin's routing tile,
-and the edges of a spanning tree of those tiles as M5 columns and M6 rows.
+Interleaved trunk levels
+------------------------
 
-This tree misses the trunk target on 412 of its 493 trunk nets, nearly
-all of them nets into gates that are a few microns long. A trunk pin keeps
-about 0.3 um of wire on M2 to M4 for its access whatever its guides, so a
-trunk net needs about 3 um of wire for each pin, and the 921 gates and the
-registers lie about 3 um apart. A fourth structure met the target: every
-register one cell below the trunk (its gate or a leaf buffer), trunk levels
-that deal each region's sinks out to their buffers in turn so that no net
-joins neighbours, and the trunk nets routed alone before every other net
-with M2 to M4 blocked outside their pin tiles. Its last variant passed
-the trunk check on all 211 nets, the lowest at 92.4%. On the extracted
-wires, though, its first-level nets, up to 41 um in radius on M5 and M6 at
-the default width, brought gate clock pins to 93 ps at SS, and the gates'
-extra delay left FF hold 12 ps short. Its closure (``runs/closure-4.rst``)
-traced those pins to the route of the first-level nets, a spanning tree of
-their pin tiles that reached the far gates through their neighbours, and
-not to the layers' resistance. First-level nets of four from regions of
-128 leaf cells, trunk guides grown from the driver, a ``BUFx16f`` port
-buffer and pairs at the top brought every clock-network input within 60 ps
-at SS (51.7 ps, run ``signoff-13``), but at the top of the small
-``ring_clk`` tree a third-level net of three pins in 9.6 um fell to 87.3%
-on M5 to M7 when the detailed route of the other nets moved half a micron
-of it to M4. With ``ring_clk``'s short nets dealt to one, the next run
-(``signoff-14``) lost two other trunk nets, at 97% on the trunk alone, to
-that route (87.0 and 89.2%), so the trunk wires have to be held fixed
-while the other nets are routed. Held as special wires in a session read
-from DEF (``signoff-15``) they kept every trunk net at 90% or more, but
-their line ends then carried no end-of-line keep-out for the router, and
-the repair of those markers with the trunk free moved trunk wires again. The tree builder's tree above therefore ships, and
-``runs/closure-3.rst`` and ``runs/closure-4.rst`` record the fourth
-structure with what limits it.
+The gates and leaf buffers stand a few microns apart, and a trunk pin keeps
+about 0.3 to 0.5 um of wire on M2 to M4 for its access whatever its guides,
+so a trunk net that joins neighbours is mostly pin access. Each level above
+them therefore splits its sinks into regions by bisection, orders each
+region by bisection again and deals it out to its buffers in turn, so that
+the sinks of one net lie across the whole region:
 
-In that first tree the 40 delay buffers held the registers' tree back to
-the depth of the gates' tree with its buffers below every gate, which is
-why the mean latency was 326 ps and the skew 119 ps in sign-off. The tree
-described above read 273 ps and 104 ps with the gates where the placer had
-put them (run ``signoff-3``), and reads 269 ps and 63 ps with the gates at
-their registers (run ``signoff-7``).
+==================  ==============  ==========  ===============================
+Level               Region (sinks)  Net         Buffer position
+==================  ==============  ==========  ===============================
+first               128             4 sinks     halfway from its sinks' middle
+                                                to its part of the region
+second              64              4 sinks     three quarters of the way
+third               16              4 sinks     three quarters of the way
+fourth              4               4 sinks     three quarters of the way
+fifth and above     2               2 sinks     three quarters of the way
+==================  ==============  ==========  ===============================
 
-The clock latency at the registers is 210 to 360 ps at SS after the tree.
-The root is at the west pin, the tree has five or six buffer levels to
-cover 190 um, and wires longer than 40 um get a buffer. The spread comes
-from the gates (one gate delay), from leaves one level deeper than others,
-and from those wire buffers. The SRAM clock pins come early by design, at
-about 110 ps.
+A region whose nets would have less than 4 um of wire for each pin is dealt
+to fewer nets. Each trunk buffer is sized by its load, its sinks' pins and
+the summed distances to them at M5's capacitance. The ``clk`` tree has seven
+levels, 304, 80, 26, 8, 4, 2 and 1 buffers from the leaves, and a
+``BUFx16f`` port buffer 12 um inside the west edge drives the wire to the
+root; ``ring_clk``'s has two levels, 5 buffers and the root.
+
+Each figure comes from a trial or run of ``runs/closure-3.rst`` and
+``runs/closure-4.rst``. Dealt to nets of eight (``signoff-10``), a
+first-level net ran up to 120 um of wire to gates up to 41 um from its
+buffer; extracted, its far gate clock pins were at 93 ps at SS, a gate with
+a slow clock input is itself slow, and the FF hold misses of that run were
+scan shifts across two such gates. First-level regions of 64 (``trial-3``)
+left nets of 8 to 22 um, too short to keep 90% on the trunk layers, and
+second-level regions of 24 (``trial-5``) left seven nets under 90%. With the
+upper buffers at their parts (``trial-6``) all nets passed, but second- and
+third-level nets of 65 to 117 um put their far pins at about 61 ps at SS
+with the neighbours' coupling. A root net that joined the four quarters
+(158 um) gave their buffers 83 ps at SS, hence the pairs at the top; the
+SDC's port driver, a ``BUFx4``, driving the 59 um from the west pin to the
+root gave the root's input 64 ps at SS, hence the port buffer. ``ring_clk``'s
+short nets at the top, of 3.3 um per pin, came to 87.3% once every net was
+routed (``signoff-13``), hence the least wire per pin.
+
+Trunk routing
+-------------
+
+The global router keeps only clock nets without register clock pins on the
+clock layers, and it takes a gate's clock input for a register clock, so
+every trunk net gets its guides from the flow (``flow/lib/clock_guides.tcl``):
+a via stack at each pin's routing tile, and a tree of M5 columns and M6
+rows grown from the driver's tile, each tile joining where its distance plus
+half its path back to the driver is least. A spanning tree of the pin tiles
+alone reached far pins through their neighbours: the slowest first-level
+net of ``signoff-10`` had 103 um of wire and its far gate 2.0 kOhm from the
+driver.
+
+The trunk nets are detailed-routed alone, before every other net, with M2
+to M4 blocked outside their pin tiles. Routed with the rest, the router ran
+their horizontal spans on M4 along their M6 guides (24 of 200 nets under
+90% in a trial). The other nets are then routed in a session read from DEF,
+in which the trunk wires are special wires that the router routes round and
+cannot move, and their wiring is spliced back into the trunk pass's
+database (``flow/lib/route_def.tcl``, ``route_scratch.tcl`` and
+``detail_route.tcl``). Routed from the database instead, the other nets
+moved trunk nets that had been at 97% to 87.0 and 89.2% (``signoff-14``).
+
+After the route, the ECO stage (``make eco``, ``flow/lib/repair.tcl``)
+repairs FF hold to a 4 ps margin and the data slews on the extracted wires,
+in rounds that are routed again incrementally and extracted afresh, and
+keeps the round that leaves the fewest misses. It never routes a trunk net
+again: a trunk net routed again on its own guides among routed nets leaves
+the trunk layers (``clk_1_160`` fell from 98.8 to 82.1% in ``eco-3``), so a
+marker between a trunk net and another net routes the other net. The
+marker-clearing stage (``make clear``, ``flow/lib/clear.tcl``) then routes
+again each signal net that the kept round left with a router marker against
+a supply via stack's landing, with the landing blocked round on its layer
+for that route only; every route of this tree left such M3 markers beside
+the stacks under the M5 stripes at x = 50.03 and 55.43 um.
+
+Result
+------
+
+In ``signoff-19``, the run of release 1.3, all 434 trunk nets keep 90% or
+more of their wire on M5 to M7 (lowest 90.4%, ``clock_trunk_net_clk_2_28``,
+a second-level net of 21.8 um; 17 nets at 90 to 95%, 325 at 95 to 99% and
+92 at 99% or more; report ``runs/trunk_layers.rpt``). All 8,848
+clock-network inputs are within 60 ps at SS, the slowest 52.2 ps at a
+first-level buffer's input, and the registers' clock pins within 47.8 ps.
+The sign-off reads 59.9 ps of skew, a mean arrival at the ``clk``
+registers of 303.7 ps at SS and a port skew of 25.7 ps (limit 50 ps); the
+clock takes 8.92 of the 89.5 mW of the workload at TT. The clock stage
+inserted 3,173 hold buffers and the ECO stage 93 more. On its estimate the
+clock stage read the 20 slowest trunk inputs at 0.97 of their extracted
+slew (0.83 to 1.20), and all 1,686 trunk-net inputs at 1.06 (standard
+deviation 0.08) (probe ``corr-4``).
+
+Earlier trees
+-------------
+
+Releases 1.0 to 1.2 shipped a tree from the tree builder, with the gates as
+sinks beside the registers and the banks on a tap built by hand below the
+root. It missed the trunk target on 412 of its 493 trunk nets, nearly all
+nets of a few microns into gates, because the builder's clusters join gates
+that lie about 3 um apart (``runs/closure-1.rst``, Clock trunks, tries
+three such trees). Letting the builder build below the gates, as it does by
+default, gave the gates their own tree balanced against the registers' by
+40 delay buffers in chains, 604 trunk nets of a micron or two, a mean
+latency of 326 ps and 119 ps of skew; building the gates' tree on its own
+brought the gated registers 290 ps ahead of the rest.
+
+Scan
+----
 
 Scan replaces every flop, the reset synchronisers included. The ``clk``
 flops form 16 chains, balanced by length and stitched by location, and the
@@ -760,17 +821,18 @@ stay about 50 ps optimistic, mostly in their clocks: the extracted clock
 reached the worst path's launching register 10 ps later than estimated.
 The route stage keeps its 35 ps setup margin for that.
 
-The clock stage estimates clock wires on M5 at the kit's figures, which
-suits the shipped tree, whose clock nets are short. The interleaved trunk
-of ``runs/closure-4.rst`` has nets of up to 100 um on M5 and M6, and there
-the routed neighbours add to the trunk's capacitance: extracted with every
-net and with the trunk alone, the 40 slowest trunk inputs of ``signoff-10``
-differed by 1.35 times in slew. With M5's capacitance scaled by that
-figure for the clock, the clock stage read the 20 slowest trunk inputs of
-``signoff-13`` at 0.91 of their extracted slew (0.77 to 1.09), and the
-registers' clock arrivals 5.2 ps late on average (standard deviation
-7.9 ps); on ``signoff-10``'s tree the kit's figures had read 0.64 and
-11.8 ps early.
+The clock stage and the route stage estimate the unrouted clock trunk on
+M5 with its capacitance scaled by 1.35 (``flow/rtt/clock_wire.tcl``): its
+nets of up to 100 um on M5 and M6 meet routed neighbours, and extracted
+with every net and with the trunk alone, the 40 slowest trunk inputs of
+``signoff-10`` differed by 1.35 times in slew. With that scale the clock
+stage read the 20 slowest trunk inputs of ``signoff-13`` at 0.91 of their
+extracted slew (0.77 to 1.09), and the registers' clock arrivals 5.2 ps
+late on average (standard deviation 7.9 ps); with the kit's figures, on
+``signoff-10``'s tree, it had read 0.64 and 11.8 ps early. The route stage
+writes the same estimate for the trunk nets before it scales the other
+wires' capacitance by 1.15, so both stages time the trunk alike until it
+is routed.
 
 Hold agrees within 1 ps in the median, except on the inputs on ``clk``,
 which read 10 to 13 ps better on the estimate: their reference is the mean
@@ -782,9 +844,13 @@ What is left after the detailed route goes to the threshold stage. It times
 the extracted wires and swaps LVT cells for their SLVT twins, on every path
 short of a 5 ps setup margin and on the driver of every net over its slew
 limit. A swap changes only the implant, so no wire moves and the extraction
-stays valid. The repair stage, which also inserts and resizes cells, has to
-route its nets again, and its first round took 35 minutes without gaining
-setup, so it is not in the chain to the GDS.
+stays valid. The ECO stage then repairs FF hold to a 4 ps margin and the
+data slews on the extracted wires, in rounds that each route their nets
+again incrementally and extract afresh, and the marker-clearing stage
+routes again the nets that the kept round left against a supply via stack
+(Clocking and scan). The repair stage with setup as well (``make repair``)
+stays out of the chain to the GDS: its first round on ``signoff-3`` took 35
+minutes without gaining setup.
 
 Protocol models
 ===============
