@@ -570,8 +570,116 @@ first database of this structure after an ECO round to do so. Its timing
 on that round's extraction (FF hold -1.2 ps, 9 data pins over 120 ps)
 made the stage keep its input, so it went no further.
 
-What limits the structure
-=========================
+The marker beside the supply stacks and the release run
+========================================================
+
+``cc9bda9`` put the closure's flow on the main line again, with the ECO
+stage of ``6fdaacb`` repairing hold to 4 ps (with 2 ps, ``eco-3``'s rounds
+met FF hold on their extraction at -0.3, -1.2 and +0.6 ps) and keeping any
+round that leaves fewer misses than the best before it. ``signoff-16``
+showed that stage on a copy of ``eco-3``'s build and its verdict was lost
+with the machine; ``signoff-17`` is one uninterrupted ``make signoff`` of
+``cc9bda9`` from a clean checkout beside the locked limits, at twelve
+threads, in about two hours:
+
+- Floorplan 27 s, placement 111 s, clock stage 135 s, route stage 1,054 s
+  (global route with no congested tile, repair, trunk pass: 434 trunk nets,
+  lowest 90.4%), scratch route around the held trunk 2,312 s to 22
+  markers.
+- Threshold stage: SS setup +6.0 ps, FF hold -3.4 ps (total -11.0 ps), no
+  data pin over 120 ps on the route's extraction.
+- ECO stage, two rounds in 2,235 s: 79 cells and 173 nets routed again,
+  then 14 cells and 65 nets, to setup +4.9 ps, FF hold +4.0 ps and no slew
+  over the limit, with one router marker left; a third round had nothing
+  to repair.
+- Sign-off: ``SIGNOFF FAIL rtt (not signed off): 27 passed; failed:
+  routing``, on that marker alone: M3 spacing between net ``_14622_`` and
+  the ``VSS`` via stack's M3 landing at x = 55.43 um, y = 83.16 um, 15 nm
+  from the net's wire. Setup +4.94 ps and FF hold +4.03 ps in the
+  sign-off's figures; all six own checks pass, the trunk check on all 434
+  trunk nets (lowest 90.4%, ``clock_trunk_net_clk_2_28``) and the
+  clock-transition check on 8,848 inputs (slowest 52.2 ps at SS).
+
+Every route of this tree since ``eco-2`` had left M3 markers against the
+``VSS`` and ``VDD`` stacks under the M5 stripes at x = 50.03 and 55.43 um,
+and routing their nets again on the same tracks had not cleared them
+(``signoff-15``: 775 nets, 22 markers to 16). The marker-clearing stage of
+``3885d1f`` (``flow/lib/clear.tcl``, ``make clear``, after the ECO stage
+in the chain to the GDS) reads the markers of the ECO stage's kept round;
+for each marker between one signal net and a supply shape it blocks the
+shape's layer round the landing, two pitches on each side, takes the net's
+wire off, routes it again incrementally, and removes the blockage. No cell
+moves, and a route that gains nothing leaves the ECO stage's database as
+it was. On a copy of ``signoff-17``'s build (``clear-1``) it blocked M3
+over 55.263 to 55.497 um by 83.071 to 83.249 um, routed ``_14622_`` again
+and left no marker, in 452 s. ``make signoff`` of ``3885d1f`` going on
+from that database (``eco-5``, with the ECO and clearing stamps brought up
+to date by hand) ended in ``SIGNOFF PASS rtt: 28 passed``, with all six
+own checks passing. Being a continuation, it is no release run.
+
+``signoff-19`` is the release run: ``make signoff FLOW_THREADS=12
+ROUTE_THREADS=12`` on a clean clone of ``33adef2`` (whose stage inputs are
+those of ``3885d1f``) beside the locked limits, uninterrupted, in 2 hours
+12 minutes. Every stage repeated ``signoff-17`` to the figure (22 markers
+after the scratch route, the same two ECO rounds, one marker), and the
+clearing stage repeated ``clear-1`` (one blockage, ``_14622_`` routed
+again, no marker, 516 s). It ends in ``SIGNOFF PASS rtt: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record``, and all six
+own checks pass (excerpts in ``runs/signoff-19.txt``).
+
+==============================  =====================  =====================  =====================  =====================
+Figure                          ``signoff-7``          ``signoff-10``         ``signoff-13``         ``signoff-19``
+==============================  =====================  =====================  =====================  =====================
+setup, func SS                  +10.6 ps               +16.0 ps               +6.7 ps                +4.9 ps
+hold, FF                        +0.27 ps               -11.8 ps (65)          +2.1 ps                +4.0 ps
+hold, SS                        +17.2 ps               +14.2 ps               +20.2 ps               +19.7 ps
+data pins over 120 ps, SS       0                      4 (worst 137.9 ps)     1 (130.3 ps)           0 (worst 107.6 ps)
+register clock pins, TT         32.7 ps                32.7 ps                33.2 ps                32.9 ps
+clock network inputs, SS        48.0 ps (views)        92.8 ps (flow)         51.7 ps (own check)    52.2 ps (own check)
+clock skew                      63.0 ps                75.5 ps                58.9 ps                59.9 ps
+mean clock arrival, SS          269 ps                 262 ps                 301 ps                 304 ps
+port skew (limit 50 ps)         23.9 ps                32.0 ps                26.9 ps                25.7 ps
+clock power, workload at TT     7.90 mW                7.02 mW                8.98 mW                8.92 mW
+power, workload at TT           88.5 mW                n/a                    89.6 mW                89.5 mW
+trunk nets under 90%            412 of 493             0 of 211               1 of 436               0 of 434
+router markers                  0                      0                      0                      0
+cells after routing             42,253                 45,299                 45,297                 45,157
+clock stage hold buffers        n/a                    1,815                  3,174                  3,173
+ECO rounds kept                 none                   none                   1                      2 of 2
+==============================  =====================  =====================  =====================  =====================
+
+The trunk shares of ``signoff-19``'s 434 trunk nets: none under 90%, 17 at
+90 to 95%, 325 at 95 to 99% and 92 at 99% or more (``runs/trunk_layers.rpt``;
+the lowest is ``clock_trunk_net_clk_2_28``, 21.8 um, at 90.4%). The clock
+stage's estimate against the final extraction (``corr-4``): the 20 slowest
+trunk-net inputs at 0.97 of their extracted slew (0.83 to 1.20), all 1,686
+at 1.06 (standard deviation 0.08), and the ``clk`` latency at SS 228 to
+376 ps estimated against 223 to 367 ps extracted. The worst setup path
+runs from the dequeue unit's ``held[0]`` register to a head pointer gate's
+enable, the worst FF hold path is a scan shift into the dequeue unit's
+``issued_select[0]``, and the slowest data pin is ``place22869/A`` at
+107.6 ps at SS.
+
+Against ``signoff-7`` (release 1.2) the structure meets the trunk target
+(0 nets under 90% against 412) and FF hold with more margin (+4.0 against
++0.27 ps), at the cost of 5.7 ps of setup margin, 35 ps of mean latency
+and 1.0 mW of clock power; against ``signoff-10`` it removes the FF hold
+miss, the data slew misses and the slow gate clock pins (92.8 to 52.2 ps)
+for 11.1 ps of setup margin.
+
+``probe-11`` tried the tool row ``clock_slew_ss`` again with ``signoff``
+1.6d, on the own check's bad input from ``signoff-19``'s final database (a
+``BUFx2`` as the ``clk`` port buffer, the root buffer's input at 74.3 ps at
+SS): ``signoff run --only electrical`` passes it, 13 of 13 items, and names
+no clock pin, so the row stays and the own check stands in.
+
+
+What limited the structure
+==========================
+
+Each item below held back a run before ``signoff-19``; the last column of
+the table above shows where each ended.
+
 
 - The detailed route of the other nets moved trunk wires: some of a few
   nets went off M5 to M7 where the others crowded them, different nets in
@@ -626,16 +734,21 @@ What limits the structure
 Release
 =======
 
-No run of this closure signed off with every own check passing, so release
-1.2 (commit ``32b3e2c``, run ``signoff-7``) stays the release, and the flow
-keeps the tree of ``signoff-7``: commit ``c2c8338`` brought back the stage
-inputs of release 1.2. The closure's flow stays in the history: ``42970a7``
-(``signoff-13``), ``c6c59f1`` (``signoff-14``), ``399309e`` (``eco-2``),
-``aacd81e`` and ``876e18e`` (``signoff-15``), ``1976c8d`` (``eco-3``) and
-``6fdaacb``, joined to the main line without their files. What stays in
-the flow from this closure is the clock-slew own check with its pending
-tool row (it passes on ``signoff-7``'s final database, slowest 48.0 ps),
-and this record. The trunk row in ``signoff/pending`` gives the best
-figures: ``signoff-13``'s 435 of 436 trunk nets on a final database, and
-``signoff-15``'s 434 of 434 on a routed database that the ECO stage then
-changed.
+Release 1.3 is commit ``33adef2``, run ``signoff-19``: one uninterrupted
+``make signoff`` from a clean checkout beside the locked limits, ending in
+``SIGNOFF PASS`` with every own check passing, the trunk check included.
+The trunk row leaves ``signoff/pending``; the tool row ``clock_slew_ss``
+stays (``probe-11``). The hand-off views come from ``make views`` on its
+final database (``views-2``), and ``doc/integration.rst``,
+``runs/signoff.csv``, ``runs/trunk_layers.rpt`` and the layout picture
+from that run. Release 1.2 (commit ``32b3e2c``, run ``signoff-7``) is
+rebuilt by ``git checkout 32b3e2c``.
+
+What is left of the limits above: setup margin is 4.9 ps and FF hold margin
+4.0 ps; the slowest clock-network input, 52.2 ps at SS, leaves 7.8 ps to
+the limit; the cells placed under the supply via stacks at x = 50.03 and
+55.43 um still draw router markers, which the clearing stage removes after
+the fact rather than at their cause (a placement keep-out under the stack
+columns was not tried); and a whole run takes 2 hours 12 minutes at twelve
+threads, two thirds of it in the route stage, the scratch route and the
+ECO rounds.

@@ -132,6 +132,10 @@ clear-1             3885d1f   marker clear    n/a       n/a        n/a       n/a
 eco-5               3885d1f   sign-off        +4.9      0.0        +4.0 FF   n/a       0      13,320 (67.5%)
 signoff-18          3885d1f   stopped         n/a       n/a        n/a       n/a       n/a    n/a
 ci-18               3885d1f   placement       n/a       n/a        n/a       n/a       n/a    n/a
+signoff-19          33adef2   sign-off        +4.9      0.0        +4.04 FF  0         0      13,320 (67.5%)
+corr-4              33adef2   probe           n/a       n/a        n/a       n/a       n/a    n/a
+views-2             33adef2   views           n/a       n/a        n/a       n/a       n/a    n/a
+probe-11            33adef2   probe           n/a       n/a        n/a       n/a       n/a    n/a
 ==================  ========  ==============  ========  =========  ========  ========  =====  =================
 
 ``*`` ``cts-3`` and the global routes on its database used the flow of
@@ -396,6 +400,30 @@ antenna, rebuilt, levels, faults, record`` and its own checks pass, 6 of
 minute, since it could not end within the session. ``ci-18`` is the CI
 command on a clean clone of ``3885d1f`` with an empty home: ``ci: 2
 passed, 0 failed``.
+``signoff-19`` is ``make signoff FLOW_THREADS=12 ROUTE_THREADS=12`` on a
+clean clone of ``33adef2`` (the stage inputs of ``3885d1f``) beside the
+locked limits, uninterrupted, in 2 hours 12 minutes, the run of release
+1.3. Each stage repeated ``signoff-17`` and ``clear-1``: 22 markers after
+the scratch route (2,415 s), two ECO rounds (79 and 14 cells, 2,401 s) to
+one marker, which the clearing stage took to none (516 s). It ends in
+``SIGNOFF PASS rtt: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``, with setup +4.94 ps (func SS), hold +4.04 ps (FF)
+and +19.7 ps (SS), the slowest data pin 107.6 ps at SS, skew 59.9 ps, port
+skew 25.7 ps, IR drop 1.33% and 89.5 mW; all six own checks pass, the
+trunk check on 434 of 434 trunk nets (lowest 90.4%) and the clock
+transitions on 8,848 inputs (slowest 52.2 ps at SS). ``corr-4`` timed the
+clock network at SS twice, on ``signoff-19``'s clock-stage database with
+the clock stage's wire estimate and on its final database with the
+extraction: the estimate read the 20 slowest trunk-net inputs at 0.97 of
+their extracted slew (0.83 to 1.20), and all 1,686 trunk-net inputs at
+1.06 (standard deviation 0.08). ``views-2`` is ``make views`` on
+``signoff-19``'s final database, one Liberty corner to a session, about
+four minutes. ``probe-11`` tries the tool row ``clock_slew_ss`` again:
+``signoff run --only electrical`` (``signoff`` 1.6d) on the own check's bad
+input from ``signoff-19``'s final database, a copy with a ``BUFx2`` as the
+``clk`` port buffer, whose root buffer input the own check reads at 74.3 ps
+at SS; the electrical check passes it, 13 of 13 items, with no clock pin
+named, so the row stays.
 
 Records:
 
@@ -415,8 +443,7 @@ Records:
 - ``closure-3.rst``: the fourth clock-tree structure, its trials and the
   runs that show why it is not released
 - ``closure-4.rst``: the closure of the fourth structure for release 1.3,
-  its probes, trials and runs to ``signoff-15`` and ``eco-3``, and why it
-  is not released
+  its probes, trials and runs to ``signoff-19``, the release run
 - ``signoff-13.txt``: excerpts of ``signoff-13``'s sign-off, own checks and
   trunk and clock-transition reports
 - ``signoff-15.txt``: excerpts of ``signoff-15``, ``probe-10`` and
@@ -424,15 +451,19 @@ Records:
 - ``signoff-14.txt``: excerpts of ``signoff-14``, ``eco-2`` and ``probe-7``:
   stage lines, the ECO stage's rounds and markers, the own checks, the
   trunk report of ``signoff-14``'s routed database and ``probe-7``'s stop
-- ``trunk_layers.rpt``: the clock-trunk layer report of ``signoff-7``'s
-  final database, from the check of ``32b3e2c``
+- ``trunk_layers.rpt``: the clock-trunk layer report of ``signoff-19``'s
+  final database
 - ``signoff-17.txt``: excerpts of ``signoff-17``, ``clear-1``, ``eco-5``
   and ``ci-18``: stage lines, verdicts, own checks
 - ``trunk_layers_eco-5.rpt``: the clock-trunk layer report of ``eco-5``'s
   final database
-- ``signoff.csv``: the main figures of ``signoff-7``, written by
+- ``signoff-19.txt``: excerpts of ``signoff-19``, ``views-2``,
+  ``probe-11`` and ``corr-4``: stage lines, the sign-off's summary and
+  items, own checks, trunk and clock-transition reports
+- ``signoff.csv``: the main figures of ``signoff-19``, written by
   ``signoff run --record`` for its record check
-- ``rtt_layout.png``: the floorplan picture of ``signoff-7``'s final database
+- ``rtt_layout.png``: the floorplan picture of ``signoff-19``'s final
+  database (``make build/rtt/reports/6_final.png``)
 
 ``ci-1`` and ``ci-2`` are the CI command run on a clean clone of their
 commit, with four threads for the flow and four for sign-off. ``ci-2`` is the
