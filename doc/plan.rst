@@ -829,7 +829,10 @@ with every net and with the trunk alone, the 40 slowest trunk inputs of
 stage read the 20 slowest trunk inputs of ``signoff-13`` at 0.91 of their
 extracted slew (0.77 to 1.09), and the registers' clock arrivals 5.2 ps
 late on average (standard deviation 7.9 ps); with the kit's figures, on
-``signoff-10``'s tree, it had read 0.64 and 11.8 ps early. The route stage
+``signoff-10``'s tree, it had read 0.64 and 11.8 ps early. On the release
+run ``signoff-19`` it read the 20 slowest at 0.97 (0.83 to 1.20) and all
+1,686 trunk-net inputs at 1.06 (standard deviation 0.08) (probe
+``corr-4``). The route stage
 writes the same estimate for the trunk nets before it scales the other
 wires' capacitance by 1.15, so both stages time the trunk alike until it
 is routed.
