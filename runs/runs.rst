@@ -136,6 +136,7 @@ signoff-19          33adef2   sign-off        +4.9      0.0        +4.04 FF  0  
 corr-4              33adef2   probe           n/a       n/a        n/a       n/a       n/a    n/a
 views-2             33adef2   views           n/a       n/a        n/a       n/a       n/a    n/a
 probe-11            33adef2   probe           n/a       n/a        n/a       n/a       n/a    n/a
+ci-19               b8972f7   placement       n/a       n/a        n/a       n/a       n/a    n/a
 ==================  ========  ==============  ========  =========  ========  ========  =====  =================
 
 ``*`` ``cts-3`` and the global routes on its database used the flow of
@@ -424,6 +425,9 @@ input from ``signoff-19``'s final database, a copy with a ``BUFx2`` as the
 ``clk`` port buffer, whose root buffer input the own check reads at 74.3 ps
 at SS; the electrical check passes it, 13 of 13 items, with no clock pin
 named, so the row stays.
+``ci-19`` is the CI command on a clean clone of ``b8972f7`` (release 1.3's
+stage inputs with its records) with an empty home: ``ci: 2 passed, 0
+failed``, in 9.6 minutes.
 
 Records:
 
