@@ -127,7 +127,7 @@ the own clock-transition check.
 Open:
 
 - The sign-off's electrical check does not hold the clock network to the
-  SDC's 60 ps clock-path limit at SS (`signoff/pending`, `clock_slew_ss`, a
+  SDC's 60 ps clock-path limit at SS (`tb/pending`, `clock_slew_ss`, a
   tool row; tried again in `probe-11` on the release database with a weak
   port buffer, 74.3 ps at the root's input, and it passed); the own check
   `make check-clock-slew` stands in within `make signoff`.
@@ -140,7 +140,7 @@ Open:
   removes them after the ECO, and the cause (no placement keep-out under
   the stack columns) is not removed.
 - Bench: indices at or above `HANDLERS` cannot occur with 64 handlers, and
-  shift mode is left to the scan simulation (`signoff/pending`). The parity
+  shift mode is left to the scan simulation (`tb/pending`). The parity
   path is checked only by the probe bench, which the sign-off bench,
   coverage and mutants do not see, since the sign-off bench may not reach
   inside the design. The specification does not say in which cycle an
