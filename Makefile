@@ -84,7 +84,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.hash
 place: $(BUILD)/3_place.odb
 
 # Clock trees and timing repair
-CTS_INPUTS := $(BUILD)/3_place.odb flow/lib/cts.tcl $(FLOW_LIBRARY) flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_wire.tcl \
+CTS_INPUTS := $(BUILD)/3_place.odb flow/lib/cts.tcl flow/lib/scan_restitch.tcl $(FLOW_LIBRARY) flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_wire.tcl \
 	constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
 $(STAMPS)/cts.hash: FORCE | $(BUILD)/3_place.odb
 	$(call stamp,$(CTS_INPUTS))

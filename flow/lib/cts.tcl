@@ -10,6 +10,9 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 source flow/rtt/clock.tcl
+
+# Scan chains in the order of the leaf cells
+source flow/lib/scan_restitch.tcl
 detailed_placement
 estimate_parasitics -placement
 
