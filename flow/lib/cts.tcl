@@ -26,7 +26,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # unevenly: with 5 ps here the route stage found 2,258 hold endpoints and its
 # repair on global-route parasitics ran for over 40 minutes; with 15 ps it
 # found 1,301, fixed with 3 buffers and resizing.
-repair_timing -setup -hold -setup_margin 10 -hold_margin 15 -max_utilization 75
+repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -max_utilization 75
 detailed_placement
 check_placement -verbose
 global_connect
