@@ -574,8 +574,11 @@ clock-network inputs are within 60 ps at SS, the slowest 52.2 ps at a
 first-level buffer's input, and the registers' clock pins within 47.8 ps.
 The sign-off reads 59.9 ps of skew, a mean arrival at the ``clk``
 registers of 303.7 ps at SS and a port skew of 25.7 ps (limit 50 ps); the
-clock takes 8.92 of the 89.5 mW of the workload at TT. The clock stage
-inserted 3,173 hold buffers and the ECO stage 93 more. On its estimate the
+clock takes 8.92 of the 89.5 mW of the workload at TT. Its hold repair
+left 8,199 hold buffers, 7,531 from the clock stage's repair to a 15 ps
+margin, 605 from the route stage's and 63 from the ECO's (the stage logs
+count 3,173 at the clock stage and none at the route stage); the clock stage
+now repairs to 10 ps, from the paired slacks of ``runs/closure-5.rst``. On its estimate the
 clock stage read the 20 slowest trunk inputs at 0.97 of their extracted
 slew (0.83 to 1.20), and all 1,686 trunk-net inputs at 1.06 (standard
 deviation 0.08) (probe ``corr-4``).
@@ -598,9 +601,24 @@ Scan
 ----
 
 Scan replaces every flop, the reset synchronisers included. The ``clk``
-flops form 16 chains, balanced by length and stitched by location, and the
-``ring_clk`` flops form one chain. In shift mode ``scan_en`` and ``test_mode`` are 1, both
-clocks run at 100 MHz, and ``test_mode`` bypasses the reset synchronisers.
+flops form 16 chains of equal length and the ``ring_clk`` flops form one
+chain. In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run
+at 100 MHz, and ``test_mode`` bypasses the reset synchronisers.
+
+The chains are first stitched by location after global placement, so that
+the placer sees the scan wires, and stitched again in the clock stage once
+the tree is built (``flow/lib/scan_restitch.tcl``). The second stitch keeps
+each leaf cell's registers, a gate's or a leaf buffer's, next to one
+another in the chain: the ``clk`` flops are cut into 16 strips of equal
+count by their leaf cells' middles, the leaf cells of a strip are snaked by
+their middles, and the flops of a leaf cell follow in the shortest of four
+snakes. A shift under one leaf cell sees no skew, while one between leaf
+cells sees the difference of two trunk branches, which the interleaved
+trunk makes large on purpose. Stitched by location alone, 5,134 of release
+1.3's 7,127 shifts ran between leaf cells and carried 5,407 hold buffers;
+stitched by leaf cell, 1,230 do (``runs/closure-5.rst``). No chain ends on
+a synchroniser's first stage, and the chain table that the scan check reads
+is written again.
 
 Floorplan
 =========
