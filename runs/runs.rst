@@ -137,6 +137,32 @@ corr-4              33adef2   probe           n/a       n/a        n/a       n/a
 views-2             33adef2   views           n/a       n/a        n/a       n/a       n/a    n/a
 probe-11            33adef2   probe           n/a       n/a        n/a       n/a       n/a    n/a
 ci-19               b8972f7   placement       n/a       n/a        n/a       n/a       n/a    n/a
+account-1           33adef2   account         n/a       n/a        n/a       n/a       n/a    n/a
+probe-12            33adef2   probe           n/a       n/a        n/a       n/a       n/a    n/a
+probe-13            33adef2   probe           n/a       n/a        n/a       n/a       n/a    n/a
+trial-9             5e66a31+  global route    n/a       n/a        n/a       0         n/a    n/a
+trial-10            5e66a31+  clock tree      n/a       n/a        n/a       n/a       n/a    n/a
+trial-11            5e66a31+  placement       n/a       n/a        n/a       n/a       n/a    n/a
+trial-12            bfd9b4a   clock tree      n/a       n/a        n/a       n/a       n/a    13,063 (66%)
+trial-13            fa779f7   global route    n/a       n/a        n/a       0         n/a    n/a
+trial-14            fa779f7+  clock tree      n/a       n/a        n/a       n/a       n/a    n/a
+trial-15            fa779f7+  clock tree      n/a       n/a        n/a       n/a       n/a    n/a
+trial-16            fa779f7+  clock tree      n/a       n/a        n/a       n/a       n/a    n/a
+trial-17            fa779f7+  clock tree      n/a       n/a        n/a       n/a       n/a    n/a
+trial-18            fa779f7+  clock tree      n/a       n/a        n/a       n/a       n/a    n/a
+trial-19            fa779f7+  clock tree      n/a       n/a        n/a       n/a       n/a    n/a
+trial-20            fa779f7+  clock tree      n/a       n/a        n/a       n/a       n/a    n/a
+trial-21            fa779f7+  clock tree      n/a       n/a        n/a       n/a       n/a    n/a
+trial-22            cad7a33   detailed route  n/a       n/a        n/a       0         4      n/a
+trial-23            ac80a52   RTL checks      n/a       n/a        n/a       n/a       n/a    n/a
+trial-24            ac80a52+  placement       n/a       n/a        n/a       n/a       n/a    12,300 (62%)
+trial-25            ac80a52+  placement       n/a       n/a        n/a       n/a       n/a    12,298 (62%)
+signoff-20          a825460   clearing stage  +14.8     0.0        -5.4 FF   0         18     n/a
+signoff-21          784d982   clearing stage  +8.2      0.0        -10.1 FF  0         0      n/a
+ci-20               4bfda1f^  placement       n/a       n/a        n/a       n/a       n/a    n/a
+ci-21               4bfda1f   placement       n/a       n/a        n/a       n/a       n/a    n/a
+signoff-22          f39c1b4   detailed route  n/a       n/a        n/a       n/a       n/a    n/a
+ci-22               8eb6a21   placement       n/a       n/a        n/a       n/a       n/a    n/a
 ==================  ========  ==============  ========  =========  ========  ========  =====  =================
 
 ``*`` ``cts-3`` and the global routes on its database used the flow of
@@ -429,6 +455,26 @@ named, so the row stays.
 stage inputs with its records) with an empty home: ``ci: 2 passed, 0
 failed``, in 9.6 minutes.
 
+``account-1`` to ``signoff-22`` are the recovery of cells and power of
+``closure-5.rst``. ``account-1`` is ``make account`` on ``signoff-19``'s
+databases, ``probe-12`` and ``probe-13`` the paired FF hold slacks and data
+slews of its stages, and ``trial-9`` to ``trial-21`` clock-stage and
+route-stage trials on its placement (``trial-12`` the scan order, ``trial-9``
+and ``trial-13`` to global route, ``trial-14`` to ``trial-21`` the clock
+tree). ``trial-22`` routed a keep-out of the clock cells from the counter
+table's patch, ``trial-23`` ran the sign-off's RTL checks on the gated
+counter table, and ``trial-24`` and ``trial-25`` placed the gated netlist at
+densities of 0.61 and 0.63. ``signoff-20`` (eight threads) and
+``signoff-21`` (seven threads) are whole runs from clean clones beside the
+locked limits that stopped in the clearing stage, after ECO stages that
+kept their input; their WNS, hold and DRC columns are the threshold stage's
+and the scratch route's. ``ci-20`` is the CI command on a clean clone with
+an empty home of the commit before ``4bfda1f``, which failed in
+``check-gate-hold`` before the kit was built; ``ci-21``, with the fix,
+passed in 12.3 minutes beside two whole runs. ``signoff-22`` (``f39c1b4``, eight threads) is the whole run of ``main``'s flow, release 1.3's tree with the new scan order and hold margin; its clock stage repeated ``trial-13`` (1,663 hold endpoints) and its route stage found 609 on global route, and it was in its scratch route when this table was written. ``ci-22`` is the
+CI command on a clean clone of ``8eb6a21`` (the flow of ``main``) with an
+empty home: it had not ended when this table was written.
+
 Records:
 
 - ``synth-1.rst``: the first synthesis and the choice of ``HANDLERS``
@@ -448,6 +494,10 @@ Records:
   runs that show why it is not released
 - ``closure-4.rst``: the closure of the fourth structure for release 1.3,
   its probes, trials and runs to ``signoff-19``, the release run
+- ``closure-5.rst``: the account of release 1.3, the hold margin, the scan
+  order, the slew margins, the clock power, the markers' trace, and the
+  whole runs ``signoff-20`` to ``signoff-22``
+- ``account-19.txt``: ``make account`` on ``signoff-19``'s databases
 - ``signoff-13.txt``: excerpts of ``signoff-13``'s sign-off, own checks and
   trunk and clock-transition reports
 - ``signoff-15.txt``: excerpts of ``signoff-15``, ``probe-10`` and

@@ -19,12 +19,13 @@ interface.
 
 ## Targets and results
 
-Release 1.3 is commit `33adef2`. Run `signoff-19` is one uninterrupted
-`make signoff FLOW_THREADS=12 ROUTE_THREADS=12` of that commit from a clean
-checkout beside the locked limits, and every figure below comes from it
-unless the table names another run of `runs/runs.rst`. The commits after
-`33adef2` change only documents, run records and `signoff/pending`, so
-they rebuild the same design. Its clock tree is the interleaved trunk of
+Release 1.3 is commit `33adef2`, and it is still the release. Run
+`signoff-19` is one uninterrupted `make signoff FLOW_THREADS=12
+ROUTE_THREADS=12` of that commit from a clean checkout beside the locked
+limits, and every figure below comes from it unless the table names another
+run of `runs/runs.rst`. Release 1.3 is rebuilt by `git checkout 33adef2`.
+The flow on `main` has changed since (see "Since release 1.3" under Status)
+and has not yet been signed off in a whole run. Its clock tree is the interleaved trunk of
 the design plan (rtt design, Clocking and scan): gates and leaf buffers as
 peers one cell above every register, trunk levels that deal each region's
 sinks out to their buffers in turn, and the trunk routed first and held
@@ -57,7 +58,7 @@ scan shift (`runs/signoff-19.txt`).
 | dispatches per cycle | >= 1.0 | 1.0 | bench `workload` in `signoff-19` |
 | router hop without contention | <= 4 cycles | 4 | bench `latency` in `signoff-19` |
 | local ramp to task without contention | <= 7 cycles | 7 | bench `latency` in `signoff-19` |
-| standard cells | about 50,000 (estimate); `HANDLERS` nearest to it | 34,940 synthesised and 18 macros, `HANDLERS` = 64; 45,157 after the tree, repair and ECO (52,301 with taps and fill) | `signoff-19` (`synth-1` chose `HANDLERS`) |
+| standard cells | about 50,000 (estimate); `HANDLERS` nearest to it | 34,940 synthesised and 18 macros, `HANDLERS` = 64; 52,301 after the tree, repair and ECO, 45,157 of them other than the 7,144 registers (223,108 with taps, endcaps and fill); 8,199 of them hold buffers | `signoff-19` (`synth-1` chose `HANDLERS`; cells by stage from `account-1`, `runs/account-19.txt`) |
 | utilization | 56% at RTL freeze | 56.0% synthesised; 67.5% cells and macros after routing | `signoff-19` |
 | outline | fixed at RTL freeze | die 106.866 x 190.62 um, 20,370.8 um2 (the locked area goal and the shape goals pass) | `signoff-19` |
 | pin edges, macro orientation, channel rows, macro gaps | as the plan | floorplan check passes (16 checks) on the final database | `signoff-19` |
@@ -124,6 +125,25 @@ release 1.2: the interleaved clock trunk and its routing, the hold and
 slew ECO stage and the marker-clearing stage in the chain to the GDS, and
 the own clock-transition check.
 
+Since release 1.3 (`runs/closure-5.rst`):
+
+- `make account` counts cells and area by stage, hold buffers by the paths
+  they serve, slew repair and power by group from a build's databases
+  (`account-1` on `signoff-19`: 8,199 hold buffers, 5,407 of them on scan
+  shifts between leaf cells, and 9,818 slew buffers, 7,940 of them kept
+  from the timing-driven placement; power within 0.02% of the sign-off's).
+- The clock stage stitches the scan chains again by leaf cell and repairs
+  hold to 10 ps in place of 15 ps, a margin set from paired FF hold slacks
+  of the same endpoints at the clock stage, on global route and on
+  extraction (`probe-12`). On release 1.3's placement the clock stage puts
+  in 2,655 hold buffers against 7,531 (`trial-13`).
+- The route stage's and the placement's slew margins were tested against
+  `signoff-19`'s extraction (`probe-13`) and stay at 30% and 20%.
+- The clearing stage exits cleanly when it has no marker to clear or no
+  gain; both paths stopped a whole run (`signoff-20`, `signoff-21`).
+- `main` builds release 1.3's tree with these changes. Its whole run,
+  `signoff-22`, had not ended when this was written.
+
 Open:
 
 - The sign-off's electrical check does not hold the clock network to the
@@ -135,10 +155,20 @@ Open:
   input 7.8 ps under its limit. The route stage's estimate of the worst
   setup paths is still optimistic in their clocks (rtt design, Timing
   correlation).
-- Cells placed under the supply via stacks at x = 50.03 and 55.43 um draw
-  router markers in every route of this tree; the marker-clearing stage
-  removes them after the ECO, and the cause (no placement keep-out under
-  the stack columns) is not removed.
+- Router markers against the supply via stacks at x = 50.03 and 55.43 um
+  come from the counter table's read multiplexer, whose wiring fills the
+  M3 tracks of one patch (traced in `runs/closure-5.rst`); the
+  marker-clearing stage removes them after the ECO, and the cause stays.
+  Keeping the clock cells out of the patch (`trial-22`) left 3 of 11 stack
+  markers but slowed data pins beside it, so it was not adopted.
+- Release 1.4 is not out. Gates split at 20 um with a smaller trunk took
+  the clock network from 8.92 to 6.42 mW and the cells after routing from
+  52,208 to 46,893 (`signoff-20`), and clock gates on the counter table's
+  state (`signoff-21`, commit `ac80a52`, branch `rtlgate`, with its own
+  check `check-gate-hold`) went further, but in both runs the ECO could not
+  route its repairs in the patch above, and neither reached the sign-off.
+  `signoff-20`'s slowest clock input was also 52.5 ps against release
+  1.3's 52.2 ps, and two of `signoff-21`'s trunk nets were under 90%.
 - Bench: indices at or above `HANDLERS` cannot occur with 64 handlers, and
   shift mode is left to the scan simulation (`tb/pending`). The parity
   path is checked only by the probe bench, which the sign-off bench,
@@ -202,6 +232,7 @@ the stage inputs of release 1.3) passed with an empty home.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make swap`, `make eco`, `make clear`, `make final`, `make gds` | flow stages; each rebuilds when the content of its inputs changes, and saves its database under `build/rtt/`; `make route` routes the clock trunk alone, then every other net around it; `make swap` is the threshold stage on the routed database's extraction, `make eco` the hold and slew ECO with incremental routing, `make clear` the marker-clearing route |
 | `make signoff` | every stage to the GDS, `signoff run signoff/rtt.toml` on all checks with `--record`, then the own checks; about 2 hours 15 minutes at twelve threads (`FLOW_THREADS=12 ROUTE_THREADS=12`) |
 | `make views` | the hand-off views from the final database, about 4 minutes |
+| `make account` | cells and area by stage, hold buffers by path, slew repair, power at TT by group and ungated registers, from a full build and its sign-off folder (`ACCOUNT_BUILD` names another build); `make test-account` must see it refuse tables without the macros' power |
 | `make repair` | repair on extracted parasitics with incremental routing; not in the chain to the GDS (its first round took 35 minutes and gained no setup, `runs/closure-2.rst`) |
 | `make own-checks` | Vt mix, clock-trunk layers, clock transitions at SS on the final database, four-state reset simulation, floorplan check and scan shift, each first failing on its bad input |
 | `make bench`, `make bench-mesh`, `make bench-probe` | the testbench runs, the 2x2 mesh bench, and the parity and same-cycle runs with internal probes, in Verilator |
@@ -222,4 +253,4 @@ copies under `build/kit/`.
 - `doc/design_review.rst`: both reviews of the plan and what covers each case
 - `doc/integration.rst`: notes for chip integration: pins, clock, port timing, supplies, resets, route loading, views
 - `model/findings.rst`: what the protocol models check and found
-- `runs/`: the table of runs and the records of those that decided something; `closure-1.rst` covers the misses of `signoff-1` class by class and the review findings R-1 to R-4, `closure-2.rst` those of `signoff-3` and the closing run `signoff-7`, `closure-3.rst` the fourth clock-tree structure and why its first runs failed, `closure-4.rst` its closure and the release run `signoff-19`
+- `runs/`: the table of runs and the records of those that decided something; `closure-1.rst` covers the misses of `signoff-1` class by class and the review findings R-1 to R-4, `closure-2.rst` those of `signoff-3` and the closing run `signoff-7`, `closure-3.rst` the fourth clock-tree structure and why its first runs failed, `closure-4.rst` its closure and the release run `signoff-19`, `closure-5.rst` the account of release 1.3 and the recovery of its hold buffers, slew buffers and clock power, with the runs `signoff-20` to `signoff-22`
