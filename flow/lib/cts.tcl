@@ -21,11 +21,14 @@ set ::clock_tree_built 1
 flow_read_sdc $sdc_func
 # Hold buffers and moved cells left data slews up to 155 ps on wide enables
 repair_design -slew_margin 10 -cap_margin 10
-# A 15 ps hold margin beside the 10 ps of uncertainty. The trunk's long nets
-# read slower on the global router's wires than on the placement estimate,
-# unevenly: with 5 ps here the route stage found 2,258 hold endpoints and its
-# repair on global-route parasitics ran for over 40 minutes; with 15 ps it
-# found 1,301, fixed with 3 buffers and resizing.
+# A 10 ps hold margin beside the 10 ps of uncertainty. The route stage
+# repairs hold to 8 ps on global-route parasitics, and on signoff-19's
+# databases global routing read the FF hold slack of the endpoints within
+# 25 ps at this stage 0.7 ps better in the median and no more than 2.6 ps
+# worse for 99 in 100 of them (extraction: 0.4 better, 8.8 worse). With 15
+# ps this stage put 7,531 hold buffers in, most of them on scan shifts that
+# sign-off passes, with 10 ps 5,042 and the route stage 1,310 more
+# (trial-9). Below 8 ps the route stage would repair most of them again.
 repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -max_utilization 75
 detailed_placement
 check_placement -verbose

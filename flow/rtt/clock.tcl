@@ -17,11 +17,15 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# Gates whose registers spread over more than 10 um are cloned, one clone
+# Gates whose registers spread over more than 20 um are cloned, one clone
 # for each part of a split along the longer side, so that no gate drives a
 # wire long enough to need a repeater. With one gate for a 45-flop link
 # entry, two repeaters below it made those flops 110 ps later than the rest.
-set gate_span [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+# A split at 10 um gave 549 clones, each a trunk sink of its own, and the
+# trunk above them drew most of the clock power: at 20 um, 209 clones and a
+# trunk of 275 buffers in place of 432 took the clock network from 9.17 to
+# 6.90 mW on the clock stage's estimate (trial-16 against signoff-19).
+set gate_span [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
 proc gate_groups {iterms span {limit 100000}} {
     set xs {}
     set ys {}
@@ -46,6 +50,20 @@ proc gate_groups {iterms span {limit 100000}} {
 # placed by its enable logic, a gate of signoff-3 could be 70 um from its
 # registers, and the 55 long gated wires that got repeaters made 215 gated
 # registers 60 to 80 ps later than the rest of the gated registers.
+# Load of a leaf net in fF, for sizing its gate or buffer: the registers'
+# clock pins and a wire of the sinks' half perimeter and a fifth more
+proc leaf_load {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    expr {0.6 * [llength $iterms] + 0.24 * $span}
+}
 proc group_middle {group} {
     set x 0
     set y 0
@@ -84,18 +102,22 @@ foreach inst [$block getInsts] {
         incr clones
     }
 }
-puts "clock: $clones gate clones for registers over 10 um apart, $moved gates moved to the middle of their registers"
+puts "clock: $clones gate clones for registers over 20 um apart, $moved gates moved to the middle of their registers"
 detailed_placement
 
-# Clock gates drive their registers directly, sized by the number of
-# registers
-set gate_sizes {6 ICGx3_ASAP7_75t_L 16 ICGx4_ASAP7_75t_L 1000 ICGx8DC_ASAP7_75t_L}
+# Clock gates drive their registers directly, sized by their load. The
+# limits are the loads of 6 and 16 registers over 20 um, where sizing by
+# count alone served while gates were split at 10 um; split at 20 um, an
+# ICGx4 with 11 link registers over 40 um had them at 52.3 ps at SS
+# (trial-16).
+set gate_sizes {8.5 ICGx3_ASAP7_75t_L 15.0 ICGx4_ASAP7_75t_L 1000 ICGx8DC_ASAP7_75t_L}
 set sized [dict create]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    set gated [[$inst findITerm GCLK] getNet]
+    set load [leaf_load [lsearch -all -inline -not -exact [$gated getITerms] [$inst findITerm GCLK]]]
     foreach {limit master_name} $gate_sizes {
-        if {$loads <= $limit} break
+        if {$load <= $limit} break
     }
     if {[[$inst getMaster] getName] ne $master_name} {
         $inst swapMaster [[ord::get_db] findMaster $master_name]
@@ -108,7 +130,7 @@ puts "clock: gates by size: $sized"
 # Registers on a clock's own net get buffers split like the gates' registers,
 # with at most 24 on a buffer, so that every register is one cell below the
 # trunk, gated or not
-set leaf_sizes {8 BUFx4_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 24 BUFx12f_ASAP7_75t_L}
+set leaf_sizes {10.0 BUFx4_ASAP7_75t_L 15.0 BUFx8_ASAP7_75t_L 1000 BUFx12f_ASAP7_75t_L}
 set leaf_limit 24
 set leaf_buffers 0
 foreach port {clk ring_clk} {
@@ -124,8 +146,9 @@ foreach port {clk ring_clk} {
         lappend registers $iterm
     }
     foreach group [gate_groups $registers $gate_span $leaf_limit] {
+        set load [leaf_load $group]
         foreach {limit master_name} $leaf_sizes {
-            if {[llength $group] <= $limit} break
+            if {$load <= $limit} break
         }
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clock_leaf_${port}_$leaf_buffers]
         set net [odb::dbNet_create $block clock_leaf_net_${port}_$leaf_buffers]
@@ -159,21 +182,28 @@ puts "clock: $leaf_buffers leaf buffers for registers without a gate"
 # (trial-6), all nets passed but second- and third-level nets of 65 to 117 um
 # had their far pins at 45 ps at SS on the trunk alone, about 61 ps with the
 # neighbours' coupling counted as in clock_wire.tcl.
-# Region sizes are in sinks, by level. The first level's regions hold up to
-# 128 leaf cells, about 30 um square, dealt to nets of four: dealt to nets of
-# eight (signoff-10), a first-level net ran up to 120 um of wire to gates up
-# to 41 um from its buffer, and once extracted its far gate clock pins were
-# 93 ps at SS. Regions of 64 (trial-3) left first-level nets of 8 to 22 um,
-# too short to keep 90% of their wire on the trunk layers. The second and
-# third levels deal nets of four as well, from regions of 64 and 16: the
-# first-level buffers of a region stand within its middle 15 um, and second-
-# level regions of 24 (trial-5) gave nets of 16 to 26 um, of which seven kept
-# less than 90% of their wire on the trunk layers, about 3 um of each being
-# pin access on M2 to M4. Above the third level the nets are
-# long across the die, and the last levels join pairs: a root net that
-# joined the four quarters (158 um of wire) gave their buffers 83 ps at SS.
+# Region sizes are in sinks, by level, and follow the density of the leaf
+# cells. With gates split at 10 um (1,254 leaf cells) the first level's
+# regions held up to 128 leaf cells, about 30 um square, dealt to nets of
+# four: dealt to nets of eight (signoff-10), a first-level net ran up to 120
+# um of wire to gates up to 41 um from its buffer, and once extracted its far
+# gate clock pins were 93 ps at SS. Regions of 64 (trial-3) left first-level
+# nets of 8 to 22 um, too short to keep 90% of their wire on the trunk
+# layers. The second and third levels dealt nets of four from regions of 64
+# and 16, and second-level regions of 24 (trial-5) gave nets of 16 to 26 um,
+# of which seven kept less than 90% of their wire on the trunk layers, about
+# 3 um of each being pin access on M2 to M4. Split at 20 um there are about
+# 750 leaf cells, and the same region counts spread over more area: first-
+# level nets reached 72 um and gate clock pins 59.7 ps at SS on the clock
+# stage's estimate (trial-14), third-level nets 121 um and a trunk input 62
+# ps (trial-18). Regions of 64, 40 and 10 cover about the area that 128,
+# 64 and 16 did, and left the slowest clock input at 48.8 ps on that
+# estimate, against 49.7 ps for signoff-19's tree (trial-19). Above the
+# third level the nets are long across the die, and the last levels join
+# pairs: a root net that joined the four quarters (158 um of wire) gave
+# their buffers 83 ps at SS.
 set trunk_fanouts {4 4 4 4 2}
-set trunk_regions {128 64 16 4 2}
+set trunk_regions {64 40 10 4 2}
 # Share of the way from the sinks' middle to the part's middle, by level
 set trunk_part_weights {0.5 0.75}
 # Least wire per pin of a trunk net, in um. The trunk layers' share of a
