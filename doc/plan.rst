@@ -469,6 +469,12 @@ from its registers; in ``signoff-3`` 55 gated wires got repeaters and their
 is sized by its load: ``ICGx3`` up to 6 registers, ``ICGx4`` up to 16,
 ``ICGx8DC`` above. The release has 921 gates, 549 of them clones.
 
+Each counter table entry also has a gate over its count, count-is-one, lock
+and ready bits, which change only on a fan-in write, a re-arm, a decrement
+or a nomination. In ``signoff-19`` 672 of those 704 registers changed in
+under 1% of workload cycles. ``make check-gate-hold`` proves on the RTL that
+each of them already holds whenever its gate is off.
+
 Registers on a clock's own net get leaf buffers, split by the same rule
 with at most 24 registers on a buffer (``BUFx4`` up to 8, ``BUFx8`` up to
 16, ``BUFx12f`` above), so that every register is one cell below the

@@ -8,7 +8,7 @@ CHECKS_THREADS ?= 2
 CHECK_OPENROAD := openroad -exit -no_init -threads $(CHECKS_THREADS)
 OWN_CHECKS := check-vt check-trunk check-clock-slew check-reset-sim check-floorplan check-scan
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) check-gate-hold
 
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -221,3 +221,27 @@ check-scan:
 	  line=$$(grep "^scan-shift: PASS" $(CHECKS_DIR)/scan.log | tail -1); \
 	  if [ $$status -eq 0 ] && [ -n "$$line" ]; then echo "check-scan: $$(echo "$$line" | sed 's/^scan-shift: //') on $(SCAN_CHECK_DB)"; \
 	  else tail -5 $(CHECKS_DIR)/scan.log; echo "check-scan: FAIL see $(CHECKS_DIR)/scan.log"; exit 1; fi
+
+# Counter table state gates hold, proved on the RTL
+# The bad input is a copy of the counter table whose gate enable has lost the
+# nomination, which clears ready with the gate off.
+GATE_HOLD_DIR := $(CHECKS_DIR)/gate_hold
+GATE_HOLD_LIB := $(KIT)/lib/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
+gate_hold_run = mkdir -p $(GATE_HOLD_DIR)/$(2) && GATE_HOLD_RTL=$(1) GATE_HOLD_LIB=$(GATE_HOLD_LIB) GATE_HOLD_DIR=$(GATE_HOLD_DIR)/$(2) yosys -q -c checks/gate_hold.tcl > $(GATE_HOLD_DIR)/$(2).log 2>&1
+
+check-gate-hold:
+	@mkdir -p $(GATE_HOLD_DIR)
+	@sed 's/ | nominate_select\[handler\] | !reset_n),/ | !reset_n),/' rtl/rtt_counter_table.sv > $(GATE_HOLD_DIR)/no_nominate.sv
+	@! cmp -s rtl/rtt_counter_table.sv $(GATE_HOLD_DIR)/no_nominate.sv || { echo "check-gate-hold: FAIL the bad input was not written"; exit 1; }
+	@if $(call gate_hold_run,$(GATE_HOLD_DIR)/no_nominate.sv,bad); then \
+	  echo "check-gate-hold: FAIL the enable without the nomination passed"; exit 1; fi
+	@grep -q "^gate_hold: FAIL 64 of 64" $(GATE_HOLD_DIR)/bad.log \
+	  || { tail -5 $(GATE_HOLD_DIR)/bad.log; echo "check-gate-hold: FAIL the bad input failed for another reason"; exit 1; }
+	@echo "check-gate-hold: bad input refused: $$(grep '^gate_hold: FAIL' $(GATE_HOLD_DIR)/bad.log)"
+	@$(call gate_hold_run,rtl/rtt_counter_table.sv,check); \
+	  status=$$?; \
+	  result=$$(grep "^gate_hold: \(PASS\|FAIL\)" $(GATE_HOLD_DIR)/check.log | sed 's/^gate_hold: //'); \
+	  [ -n "$$result" ] || result="FAIL no result from checks/gate_hold.tcl"; \
+	  [ $$status -eq 0 ] || result=$$(echo "$$result" | sed 's/^PASS/FAIL/'); \
+	  echo "check-gate-hold: $$result"; \
+	  [ $$status -eq 0 ]

@@ -147,6 +147,7 @@ module rtt_counter_table
     logic rearm_hit;
     logic decrement;
     logic step;
+    logic       state_clock;
     logic       fan_in_clock;
     logic       level_clock;
     logic [6:0] fan_in_value;
@@ -159,7 +160,15 @@ module rtt_counter_table
     assign decrement = ((count_valid[0] & (count_handler[0] == TAG_BITS'(handler))) | (count_valid[1] & (count_handler[1] == TAG_BITS'(handler)))) & enabled[handler];
     assign step = decrement & !at_minimum[handler];
 
-    always_ff @(posedge clk) begin
+    // most of these registers are quiet in over 99% of cycles in signoff-19's power account
+    rtt_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (config_hit | rearm_hit | step | nominate_select[handler] | !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (state_clock)
+    );
+
+    always_ff @(posedge state_clock) begin
       if (!reset_n) begin
         count[handler] <= '0;
         count_is_one[handler] <= 1'b0;
