@@ -6,7 +6,7 @@
 CHECKS_DIR := build/checks
 CHECKS_THREADS ?= 2
 CHECK_OPENROAD := openroad -exit -no_init -threads $(CHECKS_THREADS)
-OWN_CHECKS := check-vt check-trunk check-clock-slew check-reset-sim check-floorplan check-scan
+OWN_CHECKS := check-vt check-trunk check-clock-slew check-reset-sim check-floorplan check-scan check-gate-hold
 
 .PHONY: own-checks $(OWN_CHECKS) check-gate-hold
 
@@ -245,3 +245,6 @@ check-gate-hold:
 	  [ $$status -eq 0 ] || result=$$(echo "$$result" | sed 's/^PASS/FAIL/'); \
 	  echo "check-gate-hold: $$result"; \
 	  [ $$status -eq 0 ]
+
+# The entry gates' hold proof runs on the RTL alone
+ci: check-gate-hold

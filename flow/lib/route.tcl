@@ -95,7 +95,9 @@ write_db $build_dir/5_grt.odb
 # The kit's technology LEF has no antenna rules, so this check finds nothing
 check_antennas -report_file $build_dir/reports/5_grt_antennas.rpt
 
-# Clock trunks alone. The markers that their ten iterations leave, at the
-# edges of the blockages, are cleared in the detailed route of every net.
-route_clock_trunks [ord::get_db_block] 10
+# Clock trunks alone. The markers that their iterations leave, at the edges
+# of the blockages, are cleared in the detailed route of every net. Four
+# iterations: in signoff-20 the fourth left 89 markers and the six after it
+# 88, while two of them, on stubborn tiles, took 33 GB and ten minutes.
+route_clock_trunks [ord::get_db_block] 4
 flow_stage_end 5_trunks.odb

@@ -40,8 +40,10 @@ set pin_layer_vertical M5
 # Placement
 # The strip between the inner stacks reached 0.70 while the east channel
 # stayed nearly empty, and global routing overflowed on M6 at the strip's east
-# edge. A lower target spreads the logic into the channels.
-set place_density 0.62
+# edge. A lower target spreads the logic into the channels. With the counter
+# table's entry gates the first placement diverged at 0.62 (GPL-0305) and
+# converged at 0.61 and 0.63 (trials 24 and 25).
+set place_density 0.61
 
 # Routing stage: wire capacitance of the global-route estimates against
 # extraction, and the flow's hold margin on inputs on clk, in ps (rtt design,
