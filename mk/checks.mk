@@ -229,7 +229,7 @@ GATE_HOLD_DIR := $(CHECKS_DIR)/gate_hold
 GATE_HOLD_LIB := $(KIT)/lib/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
 gate_hold_run = mkdir -p $(GATE_HOLD_DIR)/$(2) && GATE_HOLD_RTL=$(1) GATE_HOLD_LIB=$(GATE_HOLD_LIB) GATE_HOLD_DIR=$(GATE_HOLD_DIR)/$(2) yosys -q -c checks/gate_hold.tcl > $(GATE_HOLD_DIR)/$(2).log 2>&1
 
-check-gate-hold:
+check-gate-hold: $(KIT)/grade.txt
 	@mkdir -p $(GATE_HOLD_DIR)
 	@sed 's/ | nominate_select\[handler\] | !reset_n),/ | !reset_n),/' rtl/rtt_counter_table.sv > $(GATE_HOLD_DIR)/no_nominate.sv
 	@! cmp -s rtl/rtt_counter_table.sv $(GATE_HOLD_DIR)/no_nominate.sv || { echo "check-gate-hold: FAIL the bad input was not written"; exit 1; }
