@@ -284,3 +284,74 @@ keeps those wavelets moving, so the mesh settles at a quarter of a wavelet
 per cycle per tile and drains. Routes of three links around the same square
 stop within about 20 cycles. The rule forbids both sets, and the mesh bench
 checks that the two-link set is not reported as a deadlock.
+
+Review of the recovery plan
+===========================
+
+Before the work of release 1.4, which takes back cells and power that
+closure added, its plan was reviewed in the same way. Five faults were
+found and fixed before the trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RR-1
+     - high
+     - Lowering the clock stage's 15 ps hold margin cuts its own count of
+       hold buffers, but the buffers come back in the route stage's repair
+       on global-route wires and in the ECO rounds. The trunk's slew
+       correlation says nothing about hold.
+     - The margin is set from paired FF hold slacks of the same endpoints
+       at the clock stage, on global route and on extraction, and judged by
+       the hold buffers counted through the ECO and the route stage's
+       repair time.
+     - ``probe-12`` (the paired slacks), ``trial-9`` and ``trial-10``, the
+       account of ``signoff-20`` and ``signoff-21``
+   * - RR-2
+     - high
+     - Chains ordered through sibling leaf cells: the interleaved trunk
+       spreads siblings 10 to 30 um apart on purpose, so about 1,200 group
+       changes become long hops on QN nets that also carry functional
+       loads, slowing those paths or needing a buffer on each hop.
+     - Each leaf cell's registers run consecutively and the groups are
+       joined by location. Chain wire and hold buffers are compared with
+       release 1.3 before the order is adopted, and the stitcher's rules
+       stay.
+     - ``trial-12`` (chain wire 28,113 to 24,497 um, setup after repair
+       unchanged), ``trial-13``
+   * - RR-3
+     - medium
+     - Slew buffers put in at placement on the route stage's estimate only
+       move the same buffers earlier: the route stage's count falls and
+       nothing is recovered, and an earlier calibrated estimate at
+       placement overflowed global route.
+     - Slew-repair cells are counted from placement through the ECO, and
+       the 20% and 30% margins are set from a routed run's extraction.
+     - ``account-1`` (by stage), ``probe-13`` (the margins stay),
+       ``trial-11``
+   * - RR-4
+     - medium
+     - RTL clock gates added after the hold and slew trials re-place every
+       cell and rebuild the tree, so those trials must be repeated.
+     - RTL gates, where the account calls for them, land first, and whole
+       runs are kept for combined changes.
+     - ``account-1``, ``trial-23`` to ``trial-25``; the clock-stage trials
+       ran on release 1.3's netlist while the gates were proved, and the
+       gated netlist was judged in ``signoff-21`` only
+   * - RR-5
+     - medium
+     - A keep-out under every supply via stack column takes about 7% of the
+       central strip's rows for markers that appear in one patch, and a
+       clearing stage reduced to reporting lets the first marker fail
+       routing.
+     - The patch is traced first and blocked only where the trace points,
+       and the clearing stage keeps clearing until a scratch route leaves
+       no marker against a stack.
+     - ``trial-22`` and the scratch routes of ``signoff-20`` and
+       ``signoff-21``
