@@ -147,7 +147,7 @@ if {[dict size $targets] == 0} {
     puts "flow: clear: no marker to clear, [llength $left] left as they are"
     file copy -force $report $build_dir/reports/5_clear_drc.rpt
     flow_stage_end 5_clear.odb
-    return
+    exit 0
 }
 
 # A trunk net is never routed again here: its wires are the trunk pass's
@@ -192,8 +192,9 @@ if {$after >= [dict size $markers]} {
     puts "flow: clear keeps the ECO stage's database"
     file copy -force $report $clear_report
     file copy -force $build_dir/5_eco.odb $build_dir/5_clear.odb
+    file mtime $build_dir/5_clear.odb [clock seconds]
     puts [format "flow: clear done in %.0f s, peak memory %s" \
         [expr {([clock milliseconds] - $stage_start) / 1000.0}] [flow_peak_memory]]
-    return
+    exit 0
 }
 flow_stage_end 5_clear.odb

@@ -662,6 +662,7 @@ if {$best_round == $latest} {
     # The last round made it worse, so the best one before it stands
     puts "flow: repair keeps round $best_round, reports above are of round $latest"
     file copy -force $best_database $build_dir/5_$repair_name.odb
+    file mtime $build_dir/5_$repair_name.odb [clock seconds]
     puts [format "flow: repair done in %.0f s, peak memory %s" \
         [expr {([clock milliseconds] - $stage_start) / 1000.0}] [flow_peak_memory]]
 }
