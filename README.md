@@ -148,8 +148,8 @@ Open:
 
 - The sign-off's electrical check does not hold the clock network to the
   SDC's 60 ps clock-path limit at SS (`tb/pending`, `clock_slew_ss`, a
-  tool row; tried again in `probe-11` on the release database with a weak
-  port buffer, 74.3 ps at the root's input, and it passed); the own check
+  tool row; tried again in `probe-11` and `probe-14` on the release database
+  with a weak port buffer, 74.3 ps at the root's input, and it passed); the own check
   `make check-clock-slew` stands in within `make signoff`.
 - Margins are thin: setup +4.9 ps, FF hold +4.0 ps, the slowest clock
   input 7.8 ps under its limit. The route stage's estimate of the worst
