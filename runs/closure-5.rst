@@ -3,15 +3,15 @@ closure-5: cells and power recovered
 =====================================================
 
 Release 1.3 (``33adef2``, run ``signoff-19``) signs off with every target
-met, and this record takes back what closure added to it without function:
-hold buffers, slew buffers, gate clones and clock power. The outline, the
+met. This record follows the recovery of what closure added to it without
+function: hold buffers, slew buffers, gate clones and clock power. The outline, the
 limits, the block's function and the tree's structure (interleaved trunk,
 gates and leaf buffers as peers, trunk routed first) stay. Its rows in
 ``runs.rst`` are ``account-1``, ``probe-12`` and ``probe-13``, ``trial-9`` to
 ``trial-25`` and the whole runs named below.
 
-Where did the cells go
-======================
+The account of release 1.3
+==========================
 
 ``make account`` (``flow/lib/account.tcl`` and ``account.py``) reads every
 stage database of a build, names each cell by the stage in which it first
