@@ -372,7 +372,7 @@ new trees pack the counter table's patch further, and every ECO round
 rerouted into it left tens of markers, where ``signoff-19``'s two rounds
 left one. Release 1.3's tree with only the scan order and the 10 ps margin
 (``trial-13``'s configuration, ``f39c1b4`` with the clearing stage's fix) is
-``signoff-22``; it recovers the hold buffers but not the clock power.
+``signoff-22``; it keeps the hold buffers' recovery but not the clock power's. Its clock stage repeated ``trial-13``, and when this record was written its scratch route stood at 131 markers after 17 iterations and 404 after the 18th, where ``signoff-19``'s stood at 46.
 
 Release
 =======

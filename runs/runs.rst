@@ -472,7 +472,7 @@ kept their input; their WNS, hold and DRC columns are the threshold stage's
 and the scratch route's. ``ci-20`` is the CI command on a clean clone with
 an empty home of the commit before ``4bfda1f``, which failed in
 ``check-gate-hold`` before the kit was built; ``ci-21``, with the fix,
-passed in 12.3 minutes beside two whole runs. ``signoff-22`` (``f39c1b4``, eight threads) is the whole run of ``main``'s flow, release 1.3's tree with the new scan order and hold margin; its clock stage repeated ``trial-13`` (1,663 hold endpoints) and its route stage found 609 on global route, and it was in its scratch route when this table was written. ``ci-22`` is the
+passed in 12.3 minutes beside two whole runs. ``signoff-22`` (``f39c1b4``, eight threads) is the whole run of ``main``'s flow, release 1.3's tree with the new scan order and hold margin; its clock stage repeated ``trial-13`` (1,663 hold endpoints) and its route stage found 609 on global route, and it was in its scratch route when this table was written, at 131 markers after 17 iterations and 404 after the 18th (``signoff-19``'s: 46 and 46, then 22 at the end). ``ci-22`` is the
 CI command on a clean clone of ``8eb6a21`` (the flow of ``main``) with an
 empty home: ``ci: 2 passed, 0 failed`` in 9.3 minutes beside ``signoff-22``. ``probe-14`` tried the tool row ``clock_slew_ss`` again with ``signoff`` 1.6d on ``probe-11``'s input, the copy of ``signoff-19``'s final database with a ``BUFx2`` as the ``clk`` port buffer: the electrical check passed 13 of 13 items, so the row stays.
 
