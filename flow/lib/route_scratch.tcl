@@ -63,7 +63,12 @@ puts "flow: $held routed nets held as special wires, $boxes shapes"
 # (probe-7) and to 22 (signoff-15) in 20 iterations. A pass that routed the
 # nets of those 22 markers and of the cells within 1 um of them again
 # (775 nets) began at 2,384 markers and converged slowly, so there is none.
-set route_iterations 20
+# The router goes on to 40 iterations, since the route of the counter
+# table's read-mux patch is chaotic: on the same placement, signoff-19's
+# flow left 46 markers after 17 iterations and 22 after 20, and signoff-22's
+# 131 after 17 and 404 after 18. The router stops early on no marker, and
+# its late iterations take two to three minutes each at twelve threads.
+set route_iterations 40
 set start [clock seconds]
 detailed_route -output_drc $markers_report -droute_end_iter $route_iterations -verbose 1
 puts "flow: detailed route done in [expr {[clock seconds] - $start}] s, [detailed_route_num_drvs] routing violations"
