@@ -8,7 +8,7 @@ function: hold buffers, slew buffers, gate clones and clock power. The outline, 
 limits, the block's function and the tree's structure (interleaved trunk,
 gates and leaf buffers as peers, trunk routed first) stay. Its rows in
 ``runs.rst`` are ``account-1``, ``probe-12`` and ``probe-13``, ``trial-9`` to
-``trial-25`` and the whole runs named below.
+``trial-28``, ``eco-6`` and the whole runs named below.
 
 The account of release 1.3
 ==========================
@@ -362,6 +362,75 @@ entry's registers under one gate, is 52.5 ps at SS against release 1.3's
 gated netlist keeps the clock inputs (50.6 ps) and routes without a marker,
 but two of its first-level trunk nets fall under 90%.
 
+The patch's route
+=================
+
+``signoff-22`` did not reach the sign-off. Its scratch route was chaotic in
+the counter table's patch: the router's marker count stood at 131 at its
+17th value, 404 at the 18th and 91 at the 21st, the last that the stage's
+setting of 20 iterations gives (``trial-28`` below repeats it value for
+value). ``signoff-19``'s flow stood at 46 at the 17th value and 22 at the
+end. The runs and trials that follow trace why, each on a copy.
+
+``signoff-23`` (``be6831c``, a clean clone, twelve threads) repeated
+``signoff-22``'s flow to its scratch route, whose first three values, 22,925,
+7,928 and 7,406 markers, equal those of ``signoff-22`` at eight threads. The
+router's result does not depend on the thread count, so a run repeats at
+any; the run was stopped there.
+
+The patch is no fuller than in ``signoff-19``. ``scripts/patch_density.tcl``
+reads the cell area and the global-route guides per tile by layer in the
+patch (x = 49.5 to 56.2 um, y = 75.5 to 102.5 um) and in windows of its
+width west and east of it. On the route stage's databases the patch holds
+71.0% cell area and 14.94 M3 guides a tile in ``signoff-19``, and 70.5% and
+14.94 in ``signoff-22``. The worse route is not a denser patch but a
+different placement of the same wires, to which the router is sensitive.
+
+Two trials tried to give the patch room at placement:
+
+- ``trial-26`` put a partial placement blockage of 50% over the patch. The
+  detailed placer then left no cell in it and pushed its cells aside: 72.7%
+  cell area west of it and 73.6% east, against 57.6% and 65.8% in
+  ``signoff-19``. The wires still cross the patch from both sides, so it
+  was rejected at placement.
+- ``trial-27`` ran the global placement routability-driven as well as
+  timing-driven. The patch fell to 52.7% cell area at placement (60.8%), and
+  ``scripts/guide_hotspots.tcl``, which reads the M2 to M4 guide density on
+  2.16 um windows over the die, put the hottest window after the clock stage
+  at 44.0 against 48.9 (the 10th at 40.6 against 44.1, the 50th at 36.9
+  against 39.0). But the wire length grew from 408.1 to 447.2 mm, the
+  placement's slew repair put in 391 buffers (192), and the route stage,
+  after 1,662 s of repair (739 s) and 2,055 slew buffers (1,689), still read
+  SS setup at -31.4 ps where ``signoff-22`` read 0.0. It was rejected on
+  setup.
+
+``signoff-24`` (``e5973cb``, a clean clone, eight threads) is ``main`` with
+``trial-22``'s keep-out of the clock cells from the patch. The clock stage
+moved 43 cells out of it, but the scratch route stood at 121 markers at the
+15th value and at 102 from the 16th to the 18th, where ``trial-22`` on
+``signoff-19``'s placement had reached 31 and then 12; it was stopped.
+
+``trial-28`` ran ``signoff-22``'s scratch route again on its own database
+with 30 iterations in place of 20, at four threads. The values were 22,925
+at the first, 131 and 404 at the 17th and 18th, then 245, 147, 91 (the 21st,
+where a setting of 20 stops), 59, 47, 47, 33, 33, 33, 15, 14, 14 and 13 at the
+31st, in 5,332 s. The router works its way out of the chaotic iterations if
+it is given them. The 13 markers left are all in the patch: 7 M3 spacing
+markers against the supply stacks at x = 50.13, 55.42 and 55.62 um, and 6
+between signal wires (2 M2 shorts and 4 end-of-line markers on ``_02944_``
+and ``net17114``). The scratch route now runs up to 40 iterations
+(``12ff687``); the router stops early once it leaves no marker, so a route
+that converges costs no more.
+
+``signoff-25`` (``12ff687``, a clean clone, ten threads) replayed
+``trial-28``'s scratch route (47 markers at the 23rd value) and was ended
+there by a restart of the machine, with every run on it. ``eco-6``, the ECO
+stage with 40 router iterations on ``signoff-20``'s threshold database at
+five threads, had repeated the first 21 values of ``signoff-20``'s first
+round (2,839 to 58) when it was ended the same way. Neither has a result.
+``signoff-26`` is ``signoff-25`` again, one uninterrupted ``make signoff``
+of ``12ff687`` from a clean clone at twelve threads.
+
 What limits it
 ==============
 
@@ -372,7 +441,9 @@ new trees pack the counter table's patch further, and every ECO round
 rerouted into it left tens of markers, where ``signoff-19``'s two rounds
 left one. Release 1.3's tree with only the scan order and the 10 ps margin
 (``trial-13``'s configuration, ``f39c1b4`` with the clearing stage's fix) is
-``signoff-22``; it keeps the hold buffers' recovery but not the clock power's. Its clock stage repeated ``trial-13``, and when this record was written its scratch route stood at 131 markers after 17 iterations and 404 after the 18th, where ``signoff-19``'s stood at 46.
+``signoff-22``; it keeps the hold buffers' recovery but not the clock
+power's. Its clock stage repeated ``trial-13``, and its scratch route was
+chaotic in the patch (below).
 
 Release
 =======

@@ -161,9 +161,17 @@ signoff-20          a825460   clearing stage  +14.8     0.0        -5.4 FF   0  
 signoff-21          784d982   clearing stage  +8.2      0.0        -10.1 FF  0         0      n/a
 ci-20               4bfda1f^  placement       n/a       n/a        n/a       n/a       n/a    n/a
 ci-21               4bfda1f   placement       n/a       n/a        n/a       n/a       n/a    n/a
-signoff-22          f39c1b4   detailed route  n/a       n/a        n/a       n/a       n/a    n/a
+signoff-22          f39c1b4   detailed route  n/a       n/a        n/a       0         91     n/a
 ci-22               8eb6a21   placement       n/a       n/a        n/a       n/a       n/a    n/a
 probe-14            33adef2   probe           n/a       n/a        n/a       n/a       n/a    n/a
+signoff-23          be6831c   detailed route  n/a       n/a        n/a       0         n/a    n/a
+trial-26            be6831c+  placement       n/a       n/a        n/a       n/a       n/a    n/a
+trial-27            be6831c+  global route    -31.4     n/a        n/a       n/a       n/a    n/a
+signoff-24          e5973cb   detailed route  n/a       n/a        n/a       0         n/a    n/a
+trial-28            f39c1b4+  detailed route  n/a       n/a        n/a       n/a       13     n/a
+signoff-25          12ff687   detailed route  n/a       n/a        n/a       0         n/a    n/a
+eco-6               a825460+  ECO stage       n/a       n/a        n/a       n/a       n/a    n/a
+ci-25               12ff687   placement       n/a       n/a        n/a       n/a       n/a    n/a
 ==================  ========  ==============  ========  =========  ========  ========  =====  =================
 
 ``*`` ``cts-3`` and the global routes on its database used the flow of
@@ -472,9 +480,28 @@ kept their input; their WNS, hold and DRC columns are the threshold stage's
 and the scratch route's. ``ci-20`` is the CI command on a clean clone with
 an empty home of the commit before ``4bfda1f``, which failed in
 ``check-gate-hold`` before the kit was built; ``ci-21``, with the fix,
-passed in 12.3 minutes beside two whole runs. ``signoff-22`` (``f39c1b4``, eight threads) is the whole run of ``main``'s flow, release 1.3's tree with the new scan order and hold margin; its clock stage repeated ``trial-13`` (1,663 hold endpoints) and its route stage found 609 on global route, and it was in its scratch route when this table was written, at 131 markers after 17 iterations and 404 after the 18th (``signoff-19``'s: 46 and 46, then 22 at the end). ``ci-22`` is the
+passed in 12.3 minutes beside two whole runs. ``signoff-22`` (``f39c1b4``, eight threads) is the whole run of ``main``'s flow, release 1.3's tree with the new scan order and hold margin; its clock stage repeated ``trial-13`` (1,663 hold endpoints) and its route stage found 609 on global route, and its scratch route ended at 91 markers, the value that ``trial-28`` repeats
+at the same iteration, after 131 at the 17th value and 404 at the 18th
+(``signoff-19``'s: 46 at the 17th, 22 at the end); it reached no sign-off. ``ci-22`` is the
 CI command on a clean clone of ``8eb6a21`` (the flow of ``main``) with an
 empty home: ``ci: 2 passed, 0 failed`` in 9.3 minutes beside ``signoff-22``. ``probe-14`` tried the tool row ``clock_slew_ss`` again with ``signoff`` 1.6d on ``probe-11``'s input, the copy of ``signoff-19``'s final database with a ``BUFx2`` as the ``clk`` port buffer: the electrical check passed 13 of 13 items, so the row stays.
+
+``signoff-23`` to ``signoff-26``, ``trial-26`` to ``trial-28`` and
+``eco-6`` are the trace of the patch's route in ``closure-5.rst``.
+``signoff-23`` (``be6831c``, twelve threads) repeated ``signoff-22``'s
+first three router values (22,925, 7,928 and 7,406) and was stopped.
+``trial-26`` (a 50% partial placement blockage over the patch) and
+``trial-27`` (routability-driven global placement; its WNS is the route
+stage's after repair) ran on copies of ``main``'s flow from placement and
+were rejected. ``signoff-24`` (``e5973cb``, eight threads, the clock cells
+kept out of the patch) was stopped in its scratch route at 102 markers at
+the 18th value. ``trial-28`` is ``signoff-22``'s scratch route on its own
+database with 30 iterations at four threads, 13 markers in 5,332 s.
+``signoff-25`` (``12ff687``, ten threads) and ``eco-6`` (the ECO stage with
+40 router iterations on ``signoff-20``'s threshold database, five threads)
+were ended mid-route by a restart of the machine. ``ci-25`` is the CI
+command on a clean clone of ``12ff687`` with an empty home: ``ci: 2 passed,
+0 failed`` in 7.5 minutes beside ``signoff-25``.
 
 Records:
 
@@ -497,7 +524,7 @@ Records:
   its probes, trials and runs to ``signoff-19``, the release run
 - ``closure-5.rst``: the account of release 1.3, the hold margin, the scan
   order, the slew margins, the clock power, the markers' trace, and the
-  whole runs ``signoff-20`` to ``signoff-22``
+  whole runs ``signoff-20`` to ``signoff-26``, the patch's route
 - ``account-19.txt``: ``make account`` on ``signoff-19``'s databases
 - ``signoff-13.txt``: excerpts of ``signoff-13``'s sign-off, own checks and
   trunk and clock-transition reports

@@ -141,8 +141,16 @@ Since release 1.3 (`runs/closure-5.rst`):
   `signoff-19`'s extraction (`probe-13`) and stay at 30% and 20%.
 - The clearing stage exits cleanly when it has no marker to clear or no
   gain; both paths stopped a whole run (`signoff-20`, `signoff-21`).
-- `main` builds release 1.3's tree with these changes. Its whole run,
-  `signoff-22`, had not ended when this was written.
+- `main` builds release 1.3's tree with these changes. Its whole run
+  `signoff-22` reached no sign-off: the router's scratch route of the
+  counter table's patch was chaotic on that placement and ended at 91
+  markers after the stage's 20 iterations. Given 30 (`trial-28`, on the same
+  database) it came down to 13 (7 against the supply stacks), so the
+  scratch route now runs up to 40 iterations (commit `12ff687`). A partial
+  placement blockage over the patch (`trial-26`), routability-driven
+  placement (`trial-27`, setup -31.4 ps at the route stage) and the clock
+  cells kept out of the patch (`signoff-24`) were rejected. The whole run of
+  `12ff687`, `signoff-26`, had not ended when this was written.
 
 Open:
 
@@ -253,4 +261,4 @@ copies under `build/kit/`.
 - `doc/design_review.rst`: both reviews of the plan and what covers each case
 - `doc/integration.rst`: notes for chip integration: pins, clock, port timing, supplies, resets, route loading, views
 - `model/findings.rst`: what the protocol models check and found
-- `runs/`: the table of runs and the records of those that decided something; `closure-1.rst` covers the misses of `signoff-1` class by class and the review findings R-1 to R-4, `closure-2.rst` those of `signoff-3` and the closing run `signoff-7`, `closure-3.rst` the fourth clock-tree structure and why its first runs failed, `closure-4.rst` its closure and the release run `signoff-19`, `closure-5.rst` the account of release 1.3 and the recovery of its hold buffers, slew buffers and clock power, with the runs `signoff-20` to `signoff-22`
+- `runs/`: the table of runs and the records of those that decided something; `closure-1.rst` covers the misses of `signoff-1` class by class and the review findings R-1 to R-4, `closure-2.rst` those of `signoff-3` and the closing run `signoff-7`, `closure-3.rst` the fourth clock-tree structure and why its first runs failed, `closure-4.rst` its closure and the release run `signoff-19`, `closure-5.rst` the account of release 1.3 and the recovery of its hold buffers, slew buffers and clock power, with the runs `signoff-20` to `signoff-26` and the trace of the patch's route
