@@ -465,7 +465,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
             }
         }
     }
+    # No new cell in the counter table's read-multiplexer patch: in
+    # signoff-26 five of the first round's 57 buffers landed there, and the
+    # round's route went from 4,338 markers to 489, 460 of them in the patch.
+    # With the same round's cells kept out (eco-8) it fell from 1,926 to 6 at
+    # the 9th value; with the marker nets left alone instead (eco-7) it stood
+    # at 407 at the 16th.
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [lmap v $read_mux_patch {expr {round($v * $dbu)}}] px1 py1 px2 py2
+    set patch_blockage [odb::dbBlockage_create $block $px1 $py1 $px2 $py2]
     detailed_placement
+    odb::dbBlockage_destroy $patch_blockage
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

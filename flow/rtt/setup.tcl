@@ -48,6 +48,10 @@ set place_density 0.62
 # Timing correlation)
 set wire_capacitance_scale 1.15
 set input_hold_margin 12
+# The counter table's read-multiplexer patch under the supply stripes at x =
+# 50.03 and 55.43 um, in um (runs/closure-5.rst, The patch's route): the ECO
+# stage places no new cell in it
+set read_mux_patch {49.5 75.5 56.2 102.5}
 # Threshold stage: setup margin of the flavour swaps on extracted
 # parasitics, in ps
 set swap_setup_margin 5
