@@ -8,7 +8,7 @@ function: hold buffers, slew buffers, gate clones and clock power. The outline, 
 limits, the block's function and the tree's structure (interleaved trunk,
 gates and leaf buffers as peers, trunk routed first) stay. Its rows in
 ``runs.rst`` are ``account-1``, ``probe-12`` and ``probe-13``, ``trial-9`` to
-``trial-28``, ``eco-6`` and the whole runs named below.
+``trial-29``, ``eco-6`` to ``eco-9`` and the whole runs named below.
 
 The account of release 1.3
 ==========================
@@ -429,29 +429,116 @@ stage with 40 router iterations on ``signoff-20``'s threshold database at
 five threads, had repeated the first 21 values of ``signoff-20``'s first
 round (2,839 to 58) when it was ended the same way. Neither has a result.
 ``signoff-26`` is ``signoff-25`` again, one uninterrupted ``make signoff``
-of ``12ff687`` from a clean clone at twelve threads.
+of ``12ff687`` from a clean clone at twelve threads. Its stages repeated
+``signoff-22``'s to the scratch route, which repeated ``trial-28``'s values
+and went on: 13 at the 31st, 9 at the 37th and 6 at the 41st, the last, in
+4,163 s. The 6 markers are all in the patch: three M2 shorts between signal
+nets, and three M3 markers against the supply stacks, a short at x = 50.13 um and
+spacing at 55.43 and 55.62 um. The threshold stage read SS setup +6.0 ps, FF hold -3.4 ps (TNS
+-17.7 ps) and 5 data slews over the limit. The ECO's first round put in 24
+slew and 33 hold buffers, five of them in the patch, and routed 123 nets
+again, 9 of them the nets of the scratch route's markers. Its detailed route
+went from 4,338 markers to 465 at the 17th value, to 2,455 at the 18th and
+ended at 489 after 6,464 s; 460 of them lie in the patch and the rest
+within 5.1 um of it. On that round's extraction SS setup read -13.5 ps and FF
+hold -22.4 ps, and the run was stopped in the second round, which would have
+routed the nets of all 489 markers again.
+
+Two trials of that first round on copies of ``signoff-26``'s threshold
+database, at four threads, separate the causes:
+
+- ``eco-7`` left the scratch route's marker nets alone and routed only the
+  114 nets of the new cells: 4,437 markers at the first value and 407 at
+  the 16th, no faster than ``signoff-26``. Rerouting the 9 marker nets is
+  not what upsets the patch.
+- ``eco-8`` routed all 123 nets, as the flow does, but kept the new cells
+  out of the patch with a placement blockage during the round's
+  legalisation: 1,926, 616, 458, 151, 92, 89, 89, 8, 6, 6 and 6 at the 11th
+  value, where it was stopped. The new cells in the patch are what upsets
+  its route. The ECO stage now keeps them out.
+
+``trial-29`` gave the patch more of its M2 to M4 tracks in the global route
+instead: a region adjustment of 0.6 there, against 0.3 over the die. On
+``signoff-26``'s clock-stage database ``scripts/patch_density.tcl`` read the
+patch's guides per tile at 13.6 on M2, 14.9 on M3 and 7.6 on M4 without it,
+and 9.2, 9.3 and 7.0 with it, while M5 there rose from 9.9 to 12.3 and the
+window west of the patch stayed at 12.9 and 14.5. From that clock-stage
+database the route stage then ran with the adjustment at eight threads. Its
+repair on global route took 1,339 s (713 s) and put in 2,130 slew buffers
+(1,689), and the scratch route reached no marker at its 10th value, in
+1,361 s against 4,163. But the extraction of that route read SS setup -2.6
+ps and 195 data slews over the limit (7 in ``signoff-26``), up to 391 ps,
+and 32 of the 128 slowest pins lie west of the patch at x = 40 to 49.5 um:
+the wires that left the patch crowd its west side, and some of their routes
+run long. The threshold stage left SS setup at +1.9 ps, FF hold at -7.8 ps
+(TNS -59.3 ps) and 143 slews.
+
+The rest of ``trial-29``'s chain ran on its own copy with the ECO's new
+keep-out, stage by stage as ``make signoff`` runs them, at eight threads.
+The ECO's first round put in 88 cells, sized 26 drivers up and routed 254
+nets again without a marker in 664 s; the second routed 51 nets, again
+without a marker, and the third had nothing it could change. The final
+stage read SS setup +6.4 ps and FF hold +4.1 ps, with 41,009 cells other
+than the registers (45,157 in release 1.3) and 21 data pins still over the
+limit, the worst 286 ps on the net west of the patch that the threshold
+stage had left at 291 ps. The ECO sizes drivers and buffers on placement
+estimates, which do not see a long route's wire, so these stay. The
+sign-off ended ``SIGNOFF FAIL rtt (not signed off): 27 passed; failed:
+electrical``, the electrical check on 21 slews at SS (12 to 17 at TT and
+FF), with cell area 6,889.6 um2 against 7,143.3 and power 89.57 mW against
+89.54. Of the own checks, the trunk check failed on one first-level net at
+89.6%, and the clock-network check passed at 52.8 ps, over release 1.3's
+52.2 ps. The adjustment clears the patch's route but sends its wires the
+long way round, so it is not adopted as it stands.
+
+``eco-9`` is ``main``'s ECO stage with the keep-out (``a31efa1``) on a copy
+of ``signoff-26``'s threshold database at six threads, which is what a
+whole run of ``a31efa1`` gives, since its stages up to the ECO are those of
+``signoff-26``. Its first round repeated ``eco-8`` and went on to 1 marker
+at the 14th value, the M3 short against the VDD stack at x = 50.13 um that
+the clearing stage exists for, in 1,944 s. On its extraction SS setup read
++5.1 ps, FF hold +3.9 ps and one slew over the limit.
+Its second round put in 4 cells
+and left the same marker, with SS setup +5.1 ps, FF hold +4.0 ps and no
+slew, in 1,009 s. The clearing stage routed ``net19218`` again with the
+stack's landing blocked and left no marker (632 s), and the final stage read
+SS setup +5.1 ps, FF hold +4.0 ps, 40,591 cells other than the registers
+and the slowest clock-network input at 50.6 ps. The sign-off on that copy
+ended ``SIGNOFF PASS rtt: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``, with setup +5.09 ps, hold +4.03 ps, cell
+area 6,809.0 um2 (7,143.3 in release 1.3) and power 89.48 mW (89.54). Of
+the own checks, the Vt mix (2.3% SLVT), the trunk check (434 of 434, lowest
+90.4%), the clock transitions (50.6 ps) and the reset simulation passed.
+The floorplan check failed on its utilization item only because the copy
+lacked the synthesis report. The scan check did not run: its make target
+began to rebuild the copy's stages from the global route, and was stopped. This chain is not one uninterrupted run, so it is no release.
 
 What limits it
 ==============
 
 The cells and power come back at the clock stage: hold buffers to 38% of
 release 1.3's with the scan order and the margin, and the clock network to
-72% with the split at 20 um. What stops a release is the ECO's route. Both
-new trees pack the counter table's patch further, and every ECO round
-rerouted into it left tens of markers, where ``signoff-19``'s two rounds
-left one. Release 1.3's tree with only the scan order and the 10 ps margin
-(``trial-13``'s configuration, ``f39c1b4`` with the clearing stage's fix) is
-``signoff-22``; it keeps the hold buffers' recovery but not the clock
-power's. Its clock stage repeated ``trial-13``, and its scratch route was
-chaotic in the patch (below).
+72% with the split at 20 um. What stopped a release was the route of the
+counter table's patch. Release 1.3's tree with only the scan order and the
+10 ps margin (``signoff-22``) placed the patch so that its router needs up
+to 40 iterations, and any ECO cell legalised into the patch upset its route
+again (``signoff-26``). With the scratch route's 40 iterations and the ECO's
+keep-out, ``eco-9``'s chain from ``signoff-26``'s threshold database signs
+off with setup +5.09 ps, FF hold +4.03 ps, the slowest clock input at 50.6
+ps, 40,591 cells against 45,157 and 6,809.0 um2 of cell area against
+7,143.3; power is 89.48 mW against 89.54, since the tree is release 1.3's.
+The smaller tree of ``signoff-20`` and the counter table's gates wait on
+the same patch.
 
 Release
 =======
 
 Release 1.3 stays the release until a whole run of ``main`` signs off with
-release 1.3's margins. ``main`` carries the account, the new scan order,
-the 10 ps hold margin and the clearing stage's fix on release 1.3's tree,
-the configuration of ``signoff-22``. The smaller tree of ``signoff-20`` is
-commit ``e047366``, and the counter table's gates with ``check-gate-hold``
-are commit ``ac80a52``; both wait for an ECO that can route in the counter
-table's patch, or a placement that leaves it room.
+release 1.3's margins. ``main`` (``a31efa1`` and later, whose stage inputs
+are the same) carries the account, the new scan order, the 10 ps hold
+margin, the clearing stage's fix, the scratch route's 40 iterations and the
+ECO's keep-out on release 1.3's tree. Its stages up to the ECO are those of
+``signoff-26`` and its ECO is ``eco-9``'s, so one uninterrupted ``make
+signoff`` of it is the release run for 1.4; it has not been run. The
+smaller tree of ``signoff-20`` is commit ``e047366``, and the counter
+table's gates with ``check-gate-hold`` are commit ``ac80a52``.

@@ -172,6 +172,11 @@ trial-28            f39c1b4+  detailed route  n/a       n/a        n/a       n/a
 signoff-25          12ff687   detailed route  n/a       n/a        n/a       0         n/a    n/a
 eco-6               a825460+  ECO stage       n/a       n/a        n/a       n/a       n/a    n/a
 ci-25               12ff687   placement       n/a       n/a        n/a       n/a       n/a    n/a
+signoff-26          12ff687   ECO stage       +6.0      0.0        -3.4 FF   0         6      n/a
+eco-7               12ff687+  ECO stage       n/a       n/a        n/a       n/a       n/a    n/a
+eco-8               12ff687+  ECO stage       n/a       n/a        n/a       n/a       n/a    n/a
+trial-29            a31efa1+  sign-off        +6.4      0.0        +4.1 FF   0         0      6,889.6 (cells)
+eco-9               a31efa1   sign-off        +5.09     0.0        +4.03 FF  n/a       0      6,809.0 (cells)
 ==================  ========  ==============  ========  =========  ========  ========  =====  =================
 
 ``*`` ``cts-3`` and the global routes on its database used the flow of
@@ -503,6 +508,26 @@ were ended mid-route by a restart of the machine. ``ci-25`` is the CI
 command on a clean clone of ``12ff687`` with an empty home: ``ci: 2 passed,
 0 failed`` in 7.5 minutes beside ``signoff-25``.
 
+``signoff-26`` (``12ff687``, twelve threads, a clean clone beside the
+locked limits) is the whole run of the scratch route's 40 iterations: the
+scratch route left 6 markers in 4,163 s, and the run was stopped in the
+ECO's second round after the first had left 489 markers in the counter
+table's patch; its WNS, hold and DRC columns are the threshold stage's and
+the scratch route's. ``eco-7`` and ``eco-8`` ran that first round again on
+copies of its threshold database at four threads, ``eco-7`` without
+routing the scratch route's marker nets again (407 markers at the 16th
+value) and ``eco-8`` with the new cells kept out of the patch (6 at the 9th
+value), and both were stopped in their first round's route. ``trial-29``
+ran the route stage from ``signoff-26``'s clock-stage database with a
+global-route region adjustment of 0.6 over the patch, then every later
+stage and the sign-off at eight threads: ``SIGNOFF FAIL`` on the
+electrical check alone, 21 data slews up to 286 ps; its columns are the
+sign-off's. ``eco-9`` is ``main``'s ECO stage (``a31efa1``) on a copy of
+``signoff-26``'s threshold database at six threads, with the clearing and
+final stages, the GDS and the sign-off after it: ``SIGNOFF PASS rtt: 28
+passed``, its columns the sign-off's. It is a chain on a copy, not a whole
+run.
+
 Records:
 
 - ``synth-1.rst``: the first synthesis and the choice of ``HANDLERS``
@@ -525,6 +550,9 @@ Records:
 - ``closure-5.rst``: the account of release 1.3, the hold margin, the scan
   order, the slew margins, the clock power, the markers' trace, and the
   whole runs ``signoff-20`` to ``signoff-26``, the patch's route
+- ``signoff-26.txt``: excerpts of ``signoff-26``, ``eco-7``, ``eco-8``,
+  ``trial-29`` and ``eco-9``: stage lines, router marker values, marker
+  lists, the sign-off's items and the own checks
 - ``account-19.txt``: ``make account`` on ``signoff-19``'s databases
 - ``signoff-13.txt``: excerpts of ``signoff-13``'s sign-off, own checks and
   trunk and clock-transition reports

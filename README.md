@@ -141,16 +141,24 @@ Since release 1.3 (`runs/closure-5.rst`):
   `signoff-19`'s extraction (`probe-13`) and stay at 30% and 20%.
 - The clearing stage exits cleanly when it has no marker to clear or no
   gain; both paths stopped a whole run (`signoff-20`, `signoff-21`).
-- `main` builds release 1.3's tree with these changes. Its whole run
-  `signoff-22` reached no sign-off: the router's scratch route of the
-  counter table's patch was chaotic on that placement and ended at 91
-  markers after the stage's 20 iterations. Given 30 (`trial-28`, on the same
-  database) it came down to 13 (7 against the supply stacks), so the
-  scratch route now runs up to 40 iterations (commit `12ff687`). A partial
-  placement blockage over the patch (`trial-26`), routability-driven
-  placement (`trial-27`, setup -31.4 ps at the route stage) and the clock
-  cells kept out of the patch (`signoff-24`) were rejected. The whole run of
-  `12ff687`, `signoff-26`, had not ended when this was written.
+- `main` builds release 1.3's tree with these changes. The route of the
+  counter table's read-multiplexer patch was chaotic on its placement
+  (`signoff-22`, `trial-28`), so the scratch route now runs up to 40
+  iterations (commit `12ff687`; `signoff-26` left 6 markers in 4,163 s),
+  and any ECO cell legalised into the patch upset its route again
+  (`signoff-26`'s first ECO round left 489 markers there), so the ECO stage
+  now places no new cell in it (commit `a31efa1`, `eco-8`). A partial
+  placement blockage (`trial-26`), routability-driven placement
+  (`trial-27`), the clock cells kept out of the patch (`signoff-24`) and a
+  global-route region adjustment over the patch (`trial-29`, which signed
+  off but for 21 data slews up to 286 ps) were rejected.
+- `eco-9`, `main`'s ECO and later stages on a copy of `signoff-26`'s
+  threshold database, ends `SIGNOFF PASS rtt: 28 passed` with setup +5.09
+  ps, FF hold +4.03 ps, the slowest clock input at 50.6 ps, 40,591 cells
+  other than the registers (45,157) and 6,809.0 um2 of cell area (7,143.3);
+  power is 89.48 mW (89.54). It is a chain of stages on a copy, not one
+  run, so it is not a release; its scan check did not run
+  (`runs/closure-5.rst`, `runs/signoff-26.txt`).
 
 Open:
 
@@ -168,15 +176,21 @@ Open:
   M3 tracks of one patch (traced in `runs/closure-5.rst`); the
   marker-clearing stage removes them after the ECO, and the cause stays.
   Keeping the clock cells out of the patch (`trial-22`) left 3 of 11 stack
-  markers but slowed data pins beside it, so it was not adopted.
-- Release 1.4 is not out. Gates split at 20 um with a smaller trunk took
-  the clock network from 8.92 to 6.42 mW and the cells after routing from
-  52,208 to 46,893 (`signoff-20`), and clock gates on the counter table's
-  state (`signoff-21`, commit `ac80a52`, branch `rtlgate`, with its own
-  check `check-gate-hold`) went further, but in both runs the ECO could not
-  route its repairs in the patch above, and neither reached the sign-off.
-  `signoff-20`'s slowest clock input was also 52.5 ps against release
-  1.3's 52.2 ps, and two of `signoff-21`'s trunk nets were under 90%.
+  markers but slowed data pins beside it, so it was not adopted. The
+  patch's wiring also makes its detailed route chaotic (see Since release
+  1.3).
+- Release 1.4 is not out: no uninterrupted `make signoff` of `main`'s
+  flow has been run since `a31efa1` (about 3 hours 15 minutes at twelve
+  threads). Its stages up to the ECO are `signoff-26`'s and its ECO is
+  `eco-9`'s. The smaller tree of `signoff-20` (6.42 mW clock network
+  against 8.92) and the counter table's clock gates (`signoff-21`, commit
+  `ac80a52`, branch `rtlgate`, with its own check `check-gate-hold`) are
+  not on `main`; both stopped at the ECO in the same patch, and
+  `signoff-20`'s slowest clock input was 52.5 ps against release 1.3's
+  52.2 ps. Power is therefore not recovered on `main`.
+- The ECO sizes drivers and buffers on placement estimates, so a long
+  routed wire's slew is not repaired there (`trial-29`: 21 data pins over
+  120 ps at sign-off).
 - Bench: indices at or above `HANDLERS` cannot occur with 64 handlers, and
   shift mode is left to the scan simulation (`tb/pending`). The parity
   path is checked only by the probe bench, which the sign-off bench,
