@@ -177,6 +177,7 @@ eco-7               12ff687+  ECO stage       n/a       n/a        n/a       n/a
 eco-8               12ff687+  ECO stage       n/a       n/a        n/a       n/a       n/a    n/a
 trial-29            a31efa1+  sign-off        +6.4      0.0        +4.1 FF   0         0      6,889.6 (cells)
 eco-9               a31efa1   sign-off        +5.09     0.0        +4.03 FF  n/a       0      6,809.0 (cells)
+ci-26               dcd69a6   placement       n/a       n/a        n/a       n/a       n/a    n/a
 ==================  ========  ==============  ========  =========  ========  ========  =====  =================
 
 ``*`` ``cts-3`` and the global routes on its database used the flow of
@@ -526,7 +527,8 @@ sign-off's. ``eco-9`` is ``main``'s ECO stage (``a31efa1``) on a copy of
 ``signoff-26``'s threshold database at six threads, with the clearing and
 final stages, the GDS and the sign-off after it: ``SIGNOFF PASS rtt: 28
 passed``, its columns the sign-off's. It is a chain on a copy, not a whole
-run.
+run. ``ci-26`` is the CI command on a clean clone of
+``dcd69a6`` with an empty home: ``ci: 2 passed, 0 failed`` in 7.6 minutes.
 
 Records:
 
