@@ -1285,6 +1285,24 @@ module rtt_tb;
     expect_table(TABLE_QUEUE, 9, "errors, drained queue");
     clear_errors();
 
+    // queue state across the pointer wrap: the tail passes twice the depth while the head is still below it
+    for (int i = 0; i < QUEUE_DEPTH - 24; i++) begin
+      send(i % 5, make(i % 5, STORE_ONLY, 9));
+      step(8);
+    end
+    wait_quiet("errors, stores before the wrap");
+    for (int i = 0; i < QUEUE_DEPTH - 24; i++) u_core.manual_deq.push_back(9);
+    wait_quiet("errors, dequeues before the wrap");
+    for (int i = 0; i < 30; i++) begin
+      send(i % 5, make(i % 5, STORE_ONLY, 9));
+      step(8);
+    end
+    wait_quiet("errors, stores across the wrap");
+    expect_table(TABLE_QUEUE, 9, "errors, queue state with the tail wrapped and the head not");
+    for (int i = 0; i < 30; i++) u_core.manual_deq.push_back(9);
+    wait_quiet("errors, dequeues across the wrap");
+    expect_table(TABLE_QUEUE, 9, "errors, queue drained after the wrap");
+
     // tag_range and parity cannot be provoked here
     $display("errors: tag_range cannot occur with HANDLERS = %0d, every 6-bit tag names a handler", HANDLERS);
     $display("errors: parity is provoked only by the probe bench, since every bank word is written with good parity");

@@ -47,8 +47,8 @@ set middle_y [expr {($stack_bottom + $core_top) / 2}]
 
 # West edge: fabric clock and reset, west link at the router's height, core
 # interface beside the band. The core interface has 160 pins, which need
-# about 26 um of edge at two M4 tracks apart, so a short band lends it the
-# edge beside the lowest bank.
+# about 15.4 um of edge at two M4 tracks apart (0.096 um); their span is at
+# least 26 um, so a short band lends it the edge beside the lowest bank.
 set core_top_pin [expr {max($band_top - 1, $core_bottom + 27)}]
 pins_on left [expr {$middle_y - 24}] [expr {$middle_y + 24}] [link_pins west]
 pins_on left [expr {$middle_y - 28}] [expr {$middle_y - 25}] {clk rst_n}
