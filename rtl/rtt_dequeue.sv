@@ -240,6 +240,11 @@ module rtt_dequeue
     end
   end
 
-  assign queue_entries = 8'(tail_read - head_read);
+  // the difference is formed at the pointers' own width, so a tail that has
+  // wrapped and a head that has not still give the entries held, then widened
+  logic [POINTER_BITS-1:0] entries_held;
+
+  assign entries_held = tail_read - head_read;
+  assign queue_entries = 8'(entries_held);
 
 endmodule
