@@ -249,7 +249,8 @@ After a fabric reset, the route, fan-in and priority tables are empty and
 must be loaded again. The descriptor macros keep their contents through a
 reset, but hold no defined value after power-up. Ring commands to the tile
 go out busy until the end of the fabric reset has crossed into the ring
-domain, within three ``ring_clk`` cycles.
+domain, within three ``ring_clk`` cycles, except a read whose data the read
+buffer already holds, which goes out done with it.
 
 Ring programming
 ================
@@ -370,7 +371,8 @@ In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 ``ring_scan_out``), with their pins on the south edge. The chain lengths come
 from the scan report of the flow run. ``test_mode`` bypasses the reset
 synchronisers, so the reset inputs control the flops directly during test,
-and the tester holds both at 1 while it shifts.
+at the next rising edge of their clocks, and the tester holds both at 1 while
+it shifts.
 
 Hand-off views
 ==============

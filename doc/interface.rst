@@ -47,7 +47,8 @@ shift  1            1              both at 100 MHz                 scan shift
 =====  ===========  =============  ==============================  ==================
 
 The testbench runs in func. In shift, ``test_mode`` bypasses both reset
-synchronisers, so ``rst_n`` and ``ring_rst_n`` act on the logic directly, and
+synchronisers, so ``rst_n`` and ``ring_rst_n`` act on the logic directly, at
+the next rising edge of their clocks, and
 ``scan_en`` enables every clock gate. The tester must hold ``rst_n`` and
 ``ring_rst_n`` at 1 while it shifts, and the shift-mode constraints assume so.
 
@@ -205,11 +206,13 @@ granted that no wavelet has used yet (outstanding).
   neighbour sent before it saw ``<dir>_link_up`` fall. At any other time it
   is a protocol error of the neighbour.
 - ``<dir>_rx_credit`` is 1 only in cycles in which ``<dir>_link_up`` is 1,
-  and never more than one cycle after ``<dir>_peer_up`` falls.
+  and never more than one cycle after ``<dir>_peer_up`` falls, counted from
+  the first cycle in which ``<dir>_peer_up`` is 0 at the port, as cycle 0.
 
 The first credit pulse is on ``<dir>_rx_credit`` two cycles after
 ``<dir>_peer_up`` rises at the port. After this tile's own reset, with the
-peer already up, it comes one cycle after ``<dir>_link_up`` rises. Pulses then
+peer already up, it comes one cycle after ``<dir>_link_up`` rises. Where both
+apply, the first pulse comes in the later of the two cycles. Pulses then
 follow one per cycle until outstanding plus entries held is 8. A receiver
 whose own tile has just left reset holds nothing, so it grants exactly 8
 credits. The injection receiver follows the same rules with
@@ -234,7 +237,8 @@ Seen at the ports, this means:
   outnumber the credit pulses received in cycles with both up signals at 1.
 - A wavelet can go out three cycles after the credit pulse that allows it.
 - Wavelets are still sent for up to two cycles after ``<dir>_peer_up`` falls,
-  and are lost with the neighbour's reset.
+  counted from the first cycle in which ``<dir>_peer_up`` is 0 at the port, as
+  cycle 0, and are lost with the neighbour's reset.
 
 The core, as the sender on the injection port, must follow the same rules.
 Its counter starts at 0 and is held at 0 while ``core_inj_up`` or
@@ -546,8 +550,10 @@ The core re-arms a handler with ``core_done_valid`` and
 ``core_done_handler``, at most one per cycle, when it has finished the task.
 The request is captured at the port, its sum is formed in the next cycle,
 and it is applied to the counter in the cycle after that, by the rules of
-`Counter semantics`_. An arrival for the same handler in that last cycle is
-the same-cycle arrival of those rules. A re-arm of a handler at or
+`Counter semantics`_: a request that is on the port in cycle *r* is applied
+in cycle *r* + 2, the cycle in which an uncontended arrival that was on an
+input port in cycle *r* - 3 is applied. An arrival for the same handler in
+that last cycle is the same-cycle arrival of those rules. A re-arm of a handler at or
 above ``HANDLERS`` sets ``rearm`` and has no effect.
 
 Register ring
@@ -593,7 +599,10 @@ hop count less one, and a word with hop count 0 addresses this stage.
   out with busy = 1.
 
 A read therefore takes at least two passes, and the host repeats every
-command that returns busy. Nothing is lost silently. Every command that the
+command that returns busy. A host keeps at most one command for each stage on
+the ring. With more, no command has priority and progress is not assured. A
+read is taken in the pass that starts it, which is its last busy pass.
+Nothing is lost silently. Every command that the
 stage takes, write or read, frees the read buffer, so a read never returns
 data older than a write that was taken after the read started. The data
 returned is the table's content when the read was performed in the ``clk``
@@ -634,7 +643,9 @@ Error bits
 ----------
 
 The error bits are sticky. A write to table 6 clears the bits that are 1 in
-its data, and leaves the others.
+its data, and leaves the others. An event sets its bit by the end of the
+cycle after the one in which it is applied, and a parity error by the end of
+the cycle in which its response is on the port.
 
 ===  ==================  =====================================================
 Bit  Name                Set by
@@ -710,7 +721,9 @@ From the edge at which ``rst_n`` applies until the fabric leaves reset:
   wavelet held in the block is lost.
 - The descriptor macros and the queue banks keep their contents, which are
   not used until rewritten.
-- The ring keeps passing words, and every addressed command goes out busy.
+- The ring keeps passing words, and every addressed command goes out busy,
+  except a read whose data the read buffer already holds, which goes out done
+  with it.
 
 In the first cycle after the fabric reset, ``<dir>_link_up``,
 ``core_inj_up`` and ``core_deq_ready`` are still 0. They are 1 from the next
@@ -718,7 +731,8 @@ cycle. The neighbours then grant credits as their receivers see the peer up,
 and this block grants 8 credits on every link and on the injection port
 whose peer is up. The ring takes commands once the end of the fabric reset has
 crossed into the ring domain, within three ``ring_clk`` cycles. Until then
-addressed commands go out busy.
+addressed commands go out busy, except a read whose data the read buffer
+already holds, which goes out done with it.
 
 A neighbour whose link is reset sees its peer go down. Its sender counter
 goes to 0 and its receiver drops outstanding to 0, so neither end holds a
@@ -738,7 +752,10 @@ A ring reset cannot withdraw a command that the stage has taken. The request
 flop is reset only at a ``ring_clk`` edge, so the request of a taken command
 stays up for at least one ``ring_clk`` period, and the ``clk`` side sees it
 within three ``clk`` cycles. The command is then performed whole and only its
-acknowledge is lost. A command that had not been taken is never performed.
+acknowledge is lost. A repeat of it is performed again. For a fan-in write
+this arms the handler a second time, dropping what was counted in between,
+and an error clear can clear a newer event. A command that had not been
+taken is never performed.
 After a ring reset the stage answers busy until the ``clk`` side has dropped
 its acknowledge, and then takes commands again.
 
@@ -799,7 +816,7 @@ entry or port, with their outcome.
    * - Neighbour reset and credit grant
      - Credits that the neighbour had granted are dropped when its ``peer_up`` is seen low. After it rises, the receiver grants one credit per free entry of its own buffer, one per cycle, starting two cycles later. A wavelet sent before the neighbour went down is taken only if it reaches the port with ``peer_up`` still 1.
    * - First credit after peer up
-     - No credit pulse is sent before ``link_up`` is 1, nor more than one cycle after ``peer_up`` falls at the port.
+     - No credit pulse is sent before ``link_up`` is 1, nor more than one cycle after the first cycle in which ``peer_up`` is 0 at the port.
    * - Two ramp copies in one cycle
      - Each lane takes one, from different inputs.
    * - Ring command while one is in flight

@@ -344,7 +344,8 @@ cycles per tile. A command carries a hop count, which each stage decrements.
 The stage that sees zero takes the command if its crossing is idle and the
 fabric is out of reset, and otherwise marks it busy for the host to repeat.
 Reads take two passes: the first starts the read, the second collects the
-data from the stage's read buffer.
+data from the stage's read buffer. The interface specification (Register
+ring, Stage rules; Resets) gives the exact rules.
 
 A taken command is held in a ring-domain register without reset and crosses
 with a four-phase level handshake:
@@ -364,8 +365,9 @@ Step  Action
 A level handshake, unlike a toggle, cannot be fooled by a reset into seeing
 a command that was never sent (DR-6). A ring reset clears req at its next
 ``ring_clk`` edge, by which time the ``clk`` side has long seen it, so a
-taken command is always performed and only its acknowledge is lost. The ring
-side's ack synchroniser resets to 1, so after a ring reset the stage waits
+taken command is always performed and only its acknowledge is lost (what a
+repeat of it does is in the interface specification, Resets, Ring reset).
+The ring side's ack synchroniser resets to 1, so after a ring reset the stage waits
 for the real ack to fall before it takes another command.
 
 The ``clk`` side of the crossing is cleared only while both resets are
@@ -728,7 +730,7 @@ east   86     east link
 
 Each link has 86 pins: 40 data, valid and credit in each direction, and the
 two up signals. The west and east pins are on M4 and the north and south
-pins on M5. The west and east links sit at the router's height. The 162
+pins on M5. The west and east links sit at the router's height. The 160
 core-interface pins sit beside the band, where at two M4 tracks apart
 (0.096 um) they take about 16 um of its 39 um. On the north edge the link is
 over the central strip, the ring input over the west pair of stacks and the

@@ -195,9 +195,7 @@ Open:
   shift mode is left to the scan simulation (`tb/pending`). The parity
   path is checked only by the probe bench, which the sign-off bench,
   coverage and mutants do not see, since the sign-off bench may not reach
-  inside the design. The specification does not say in which cycle an
-  error event reaches its sticky bit, so the error-clear collision is
-  checked as "the bit stays set" only. The credits test's own line "granted
+  inside the design. The credits test's own line "granted
   credit to north while north_peer_up was 0" counts only the credits that
   north's model takes while it is up, so it cannot fire while north is
   down; such a grant is caught by the peer model's check of a credit pulse
