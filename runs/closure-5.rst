@@ -8,7 +8,8 @@ function: hold buffers, slew buffers, gate clones and clock power. The outline, 
 limits, the block's function and the tree's structure (interleaved trunk,
 gates and leaf buffers as peers, trunk routed first) stay. Its rows in
 ``runs.rst`` are ``account-1``, ``probe-12`` and ``probe-13``, ``trial-9`` to
-``trial-29``, ``eco-6`` to ``eco-9`` and the whole runs named below.
+``trial-31``, ``eco-6`` to ``eco-9``, ``views-3``, ``account-2`` and the whole
+runs named below.
 
 The account of release 1.3
 ==========================
@@ -530,15 +531,87 @@ ps, 40,591 cells against 45,157 and 6,809.0 um2 of cell area against
 The smaller tree of ``signoff-20`` and the counter table's gates wait on
 the same patch.
 
+The queue-state mend in one whole run
+=====================================
+
+The RTL of ``main`` changed at ``e6a14ec``: the queue state of table 7 is
+now the difference of the tail and head pointers at their own width. With 48
+or 64 handlers the old size cast widened both 7-bit pointers to 8 bits
+before the subtraction, so a tail that had wrapped and a head that had not
+read 128 too many. The locked testbench's ``errors`` run takes handler 9's
+pointers across the wrap and reads table 7. On ``f54ff8f`` (the RTL before
+the mend) it failed, "table 7 entry 9 reads 000009e, expected 000001e"
+(``bench-1``). On ``e6a14ec``, ``signoff run --only
+lock,design,bench,coverage,mutants`` passed all five (``function-1``:
+bench 16 of 16, 100% of lines and 99.5% of branches, 30 of 30 and 20 of 20
+mutants).
+
+``signoff-27`` is one uninterrupted ``make signoff FLOW_THREADS=12
+ROUTE_THREADS=12`` of ``e6a14ec`` from a clean checkout beside the locked
+limits. It took 1 hour 51 minutes (``runs/signoff-27.txt``):
+
+- Synthesis gave 34,720 cells (34,940 in release 1.3) and the clock stage
+  449 trunk nets (434).
+- The scratch route reached 0 markers at its 22nd value, in 2,699 s.
+- The threshold stage read SS setup +20.9 ps, FF hold -3.8 ps on one
+  endpoint and 10 slews over the limit.
+- The ECO's first round put in 30 cells and routed clean in 673 s, with SS
+  setup +21.4 ps, FF hold +4.1 ps and no slew over the limit. No second
+  round was needed, and the clearing stage had no marker to clear.
+
+The sign-off ended ``SIGNOFF PASS rtt: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record``. Its ``errors`` run passed on the
+RTL and on both netlists (gatesim 24 of 24). Against release 1.3
+(``signoff-19``):
+
+- setup +21.45 ps (+4.94)
+- FF hold +4.07 ps (+4.04)
+- 39,744 cells other than the 7,143 registers (45,157), 3,223 of them hold
+  buffers (8,199, ``account-2``, ``runs/account-27.txt``)
+- cell area 6,751.2 um2 (7,143.3)
+- power 89.65 mW (89.54), of it 9.12 mW in the clock network (8.92)
+- 503,776 um of wire (523,524)
+- the slowest clock-network input at SS 53.5 ps (52.2)
+
+Five of the six own checks passed: Vt mix (1.9% SLVT), clock transitions,
+reset simulation, floorplan and scan shift. The trunk check failed.
+448 of its 449 trunk nets are at 90% or more on M5 to M7, but
+``clock_trunk_net_clk_1_97`` has 85.7% of its 20.6 um there
+(``runs/trunk_layers_signoff-27.rpt``). The net has the same figure on every
+stage database from the trunk route (``5_trunks.odb``) to the final one. The
+trunk route made it, and no later stage touched it.
+
+The net runs from the trunk buffer ``clock_trunk_clk_1_97`` (``BUFx12f`` at
+x 66.53, y 17.01 um) to four clock gates. Of its 2.09 um of M3, 1.83 um lie
+at the driver. From the pin at x 66.86 um the route runs M3 0.95 um north
+and 0.88 um south before it reaches M5. A VDD and VSS pair of M5 straps, with
+their M2 to M5 via stacks every 0.27 um, stands 0.43 um west of the pin. It
+is not known why the router climbed there through M3 and not at the pin.
+
+Two trials on copies of ``signoff-27``'s ``5_grt.odb``, at twelve threads,
+routed such nets again after the trunk route. Each net lost its wire and was
+routed again with M2 to M4 of its pin tiles blocked, except for a window
+around each pin:
+
+- ``trial-30``: nets under 91%, a window of 0.3 um, 23 pieces. 85.7% became
+  85.7%, ``clock_trunk_net_clk_1_34`` fell from 90.3% to 88.6%, and the
+  trunk route's markers rose from 150 to 300 (526 s).
+- ``trial-31``: nets under 90%, a window of 0.2 um, pieces of 0.27 um kept
+  0.1 um clear of other trunk wires, 42 pieces. The net stayed at 85.7%, and
+  the markers were 300 (495 s).
+
+Neither was adopted, and neither is committed.
+
 Release
 =======
 
-Release 1.3 stays the release until a whole run of ``main`` signs off with
-release 1.3's margins. ``main`` (``a31efa1`` and later, whose stage inputs
-are the same) carries the account, the new scan order, the 10 ps hold
-margin, the clearing stage's fix, the scratch route's 40 iterations and the
-ECO's keep-out on release 1.3's tree. Its stages up to the ECO are those of
-``signoff-26`` and its ECO is ``eco-9``'s, so one uninterrupted ``make
-signoff`` of it is the release run for 1.4; it has not been run. The
-smaller tree of ``signoff-20`` is commit ``e047366``, and the counter
-table's gates with ``check-gate-hold`` are commit ``ac80a52``.
+Release 1.3 (``33adef2``, ``signoff-19``) is still the release. Its RTL has
+the queue-state fault that ``e6a14ec`` mends. ``signoff-27`` is the whole
+run of the mended commit. It signs off and betters release 1.3 on setup,
+cells, hold buffers and area. It is not a release while its trunk check
+fails on ``clock_trunk_net_clk_1_97``. The next step is to find why that
+net's driver climbs through M3, or to keep trunk drivers' pins clear of
+the strap pairs' via stacks in the clock stage, and then to run a whole
+``make signoff`` again. The smaller tree of ``signoff-20`` is commit
+``e047366``, and the counter table's gates with ``check-gate-hold`` are
+commit ``ac80a52``.

@@ -178,6 +178,14 @@ eco-8               12ff687+  ECO stage       n/a       n/a        n/a       n/a
 trial-29            a31efa1+  sign-off        +6.4      0.0        +4.1 FF   0         0      6,889.6 (cells)
 eco-9               a31efa1   sign-off        +5.09     0.0        +4.03 FF  n/a       0      6,809.0 (cells)
 ci-26               dcd69a6   placement       n/a       n/a        n/a       n/a       n/a    n/a
+bench-1             f54ff8f   bench           n/a       n/a        n/a       n/a       n/a    n/a
+function-1          e6a14ec   bench           n/a       n/a        n/a       n/a       n/a    n/a
+signoff-27          e6a14ec   sign-off        +21.45    0.0        +4.07 FF  0         0      6,751.2 (cells)
+views-3             e6a14ec   views           n/a       n/a        n/a       n/a       n/a    n/a
+account-2           e6a14ec   account         n/a       n/a        n/a       n/a       n/a    n/a
+trial-30            e6a14ec+  trunk route     n/a       n/a        n/a       n/a       300    n/a
+trial-31            e6a14ec+  trunk route     n/a       n/a        n/a       n/a       300    n/a
+probe-15            e6a14ec   probe           n/a       n/a        n/a       n/a       n/a    n/a
 ==================  ========  ==============  ========  =========  ========  ========  =====  =================
 
 ``*`` ``cts-3`` and the global routes on its database used the flow of
@@ -530,6 +538,27 @@ passed``, its columns the sign-off's. It is a chain on a copy, not a whole
 run. ``ci-26`` is the CI command on a clean clone of
 ``dcd69a6`` with an empty home: ``ci: 2 passed, 0 failed`` in 7.6 minutes.
 
+``bench-1`` is ``make bench BENCH_TESTS=errors`` on ``f54ff8f``, the locked
+testbench on the RTL before the queue-state mend: ``BENCH FAIL errors, queue
+state with the tail wrapped and the head not: table 7 entry 9 reads
+000009e, expected 000001e``. ``function-1`` is ``signoff run --only
+lock,design,bench,coverage,mutants`` on ``e6a14ec``: all five pass.
+``signoff-27`` (``e6a14ec``, twelve threads, a clean clone beside the
+locked limits, 1 hour 51 minutes) is the whole run of the mended RTL:
+``SIGNOFF PASS rtt: 28 passed``, with five of the six own checks passing and
+the trunk check failing on one net at 85.7% (``closure-5.rst``,
+``signoff-27.txt``). Its columns are the sign-off's. ``views-3`` is ``make
+views`` on its final database and ``account-2`` is ``make account`` on its
+build (``account-27.txt``). ``trial-30`` and ``trial-31`` ran the trunk
+route again on copies of its ``5_grt.odb`` with a second route of the nets
+under the limit, and were rejected. Their DRC column is the trunk route's
+last marker count, against 150 in ``signoff-27``. ``probe-15`` tried the tool
+row ``clock_slew_ss`` again with ``signoff`` 1.6d. It ran ``signoff run
+--only electrical`` on the own check's bad input from ``signoff-27``'s final
+database: a copy with a ``BUFx2`` as the ``clk`` port buffer, whose root
+buffer input the own check reads at 77.6 ps at SS. The electrical check
+passed it, 13 of 13 items, with no clock pin named, so the row stays.
+
 Records:
 
 - ``synth-1.rst``: the first synthesis and the choice of ``HANDLERS``
@@ -552,6 +581,11 @@ Records:
 - ``closure-5.rst``: the account of release 1.3, the hold margin, the scan
   order, the slew margins, the clock power, the markers' trace, and the
   whole runs ``signoff-20`` to ``signoff-26``, the patch's route
+- ``signoff-27.txt``: excerpts of ``signoff-27``: stage lines, router
+  marker values, the sign-off's checks, the own checks and the head of the
+  trunk report; ``trunk_layers_signoff-27.rpt`` is its whole trunk report,
+  ``account-27.txt`` its account and ``signoff-27_layout.png`` the picture
+  of its final database
 - ``signoff-26.txt``: excerpts of ``signoff-26``, ``eco-7``, ``eco-8``,
   ``trial-29`` and ``eco-9``: stage lines, router marker values, marker
   lists, the sign-off's items and the own checks
