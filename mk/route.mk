@@ -9,15 +9,17 @@ KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/5_swap.odb $(BUILD)/5_repair.odb $(BUILD)/5_eco.odb $(BUILD)/5_clear.odb $(BUILD)/6_final.odb $(BUILD)/6_final.gds: override FLOW_THREADS = $(ROUTE_THREADS)
 
-# Global route and clock trunks, then the detailed route of every net in a
-# session read from DEF, where the trunk wires are held, spliced back into
-# the trunk stage's database
-ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/lib/route.tcl flow/lib/route_def.tcl flow/lib/route_scratch.tcl flow/lib/detail_route.tcl flow/lib/clock_guides.tcl flow/rtt/clock_wire.tcl $(FLOW_LIBRARY) constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
+# Global route and clock trunks, a second trunk pass in a session of its own
+# for any trunk net under the trunk target, then the detailed route of every
+# net in a session read from DEF, where the trunk wires are held, spliced
+# back into the trunk stage's database
+ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/lib/route.tcl flow/lib/route_trunks_again.tcl flow/lib/route_def.tcl flow/lib/route_scratch.tcl flow/lib/detail_route.tcl flow/lib/clock_guides.tcl flow/rtt/clock_wire.tcl $(FLOW_LIBRARY) constraints/*.sdc constraints/*.tcl $(KIT)/grade.txt
 $(STAMPS)/route.hash: FORCE | $(BUILD)/4_cts.odb
 	$(call stamp,$(ROUTE_INPUTS))
 
 $(BUILD)/5_route.odb: $(STAMPS)/route.hash
 	$(call run_logged,5_global_route,$(OPENROAD) flow/lib/route.tcl)
+	$(call run_logged,5_trunks_again,$(OPENROAD) flow/lib/route_trunks_again.tcl)
 	$(call run_logged,5_route_def,$(OPENROAD) flow/lib/route_def.tcl)
 	$(call run_logged,5_route_scratch,$(OPENROAD) flow/lib/route_scratch.tcl)
 	$(call run_logged,5_route,$(OPENROAD) flow/lib/detail_route.tcl)
