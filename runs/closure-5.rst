@@ -8,7 +8,7 @@ function: hold buffers, slew buffers, gate clones and clock power. The outline, 
 limits, the block's function and the tree's structure (interleaved trunk,
 gates and leaf buffers as peers, trunk routed first) stay. Its rows in
 ``runs.rst`` are ``account-1``, ``probe-12`` and ``probe-13``, ``trial-9`` to
-``trial-31``, ``eco-6`` to ``eco-9``, ``views-3``, ``account-2`` and the whole
+``trial-33``, ``eco-6`` to ``eco-9``, ``views-3``, ``account-2`` and the whole
 runs named below.
 
 The account of release 1.3
@@ -588,7 +588,7 @@ and 0.88 um south before it reaches M5. A VDD and VSS pair of M5 straps, with
 their M2 to M5 via stacks every 0.27 um, stands 0.43 um west of the pin. It
 is not known why the router climbed there through M3 and not at the pin.
 
-Two trials on copies of ``signoff-27``'s ``5_grt.odb``, at twelve threads,
+Three trials on copies of ``signoff-27``'s ``5_grt.odb``, at twelve threads,
 routed such nets again after the trunk route. Each net lost its wire and was
 routed again with M2 to M4 of its pin tiles blocked, except for a window
 around each pin:
@@ -600,7 +600,33 @@ around each pin:
   0.1 um clear of other trunk wires, 42 pieces. The net stayed at 85.7%, and
   the markers were 300 (495 s).
 
-Neither was adopted, and neither is committed.
+- ``trial-32``: nets under 90%, with M2 to M4 also blocked in the other
+  nets' open pin tiles within two tiles of the net's own (the tiles are
+  0.57 um), in pieces of a third of a tile kept 0.05 um clear of other trunk
+  wires, 986 pieces. The net stayed at 85.7% (503 s).
+
+In all three the second route drew the failing net's wire exactly as the
+first did. It also counted every M2 to M4 marker of the first route twice
+(150 to 300, the same kinds and layers doubled). So the second
+``detailed_route`` call in one session did not start from the database
+alone, and a route of such nets again needs a session of its own. None of
+the trials was adopted, and none is committed.
+
+``trial-33`` ran that route in a session of its own, after the trunk route.
+It read a copy of ``signoff-27``'s ``5_trunks.odb``, held the other nets
+back, and blocked M2 to M4 as in the trunk route and, as in ``trial-32``,
+in the other nets' open tiles around the net (23 tiles, 492 pieces). It
+then routed the net again for 10 iterations while the other trunk nets kept
+their wires (312 s at twelve threads). ``clock_trunk_net_clk_1_97`` went
+from 85.7% to 95.9%. The router moved 17 other trunk nets while it cleared
+markers, by -0.6 to +2.9 points each. The lowest share is now 90.3%
+(``clock_trunk_net_clk_1_34``, unchanged), and the trunk check passes on
+that database. The route's last markers went from 150 to 179 (M2 39 shorts
+and 38 spacing, M3 31 and 41, M4 10 and 18, 2 end-of-line), all on the
+layers that the blockages cover. This pass is the route stage's
+``5_trunks_again`` step from commit ``688560a``
+(``flow/lib/route_trunks_again.tcl``). It runs only when a net is under the
+limit.
 
 Release
 =======
@@ -609,9 +635,10 @@ Release 1.3 (``33adef2``, ``signoff-19``) is still the release. Its RTL has
 the queue-state fault that ``e6a14ec`` mends. ``signoff-27`` is the whole
 run of the mended commit. It signs off and betters release 1.3 on setup,
 cells, hold buffers and area. It is not a release while its trunk check
-fails on ``clock_trunk_net_clk_1_97``. The next step is to find why that
-net's driver climbs through M3, or to keep trunk drivers' pins clear of
-the strap pairs' via stacks in the clock stage, and then to run a whole
-``make signoff`` again. The smaller tree of ``signoff-20`` is commit
+fails on ``clock_trunk_net_clk_1_97``. The next step is to route the
+trunk nets under the limit again in a session of their own (after
+``5_trunks.odb``, with the other trunk nets' wires kept), or to find why
+that net's driver climbs through M3. A whole ``make signoff`` must then
+run again. The smaller tree of ``signoff-20`` is commit
 ``e047366``, and the counter table's gates with ``check-gate-hold`` are
 commit ``ac80a52``.

@@ -185,6 +185,8 @@ views-3             e6a14ec   views           n/a       n/a        n/a       n/a
 account-2           e6a14ec   account         n/a       n/a        n/a       n/a       n/a    n/a
 trial-30            e6a14ec+  trunk route     n/a       n/a        n/a       n/a       300    n/a
 trial-31            e6a14ec+  trunk route     n/a       n/a        n/a       n/a       300    n/a
+trial-32            e6a14ec+  trunk route     n/a       n/a        n/a       n/a       300    n/a
+trial-33            688560a   trunk route     n/a       n/a        n/a       n/a       179    n/a
 probe-15            e6a14ec   probe           n/a       n/a        n/a       n/a       n/a    n/a
 ==================  ========  ==============  ========  =========  ========  ========  =====  =================
 
@@ -549,10 +551,13 @@ locked limits, 1 hour 51 minutes) is the whole run of the mended RTL:
 the trunk check failing on one net at 85.7% (``closure-5.rst``,
 ``signoff-27.txt``). Its columns are the sign-off's. ``views-3`` is ``make
 views`` on its final database and ``account-2`` is ``make account`` on its
-build (``account-27.txt``). ``trial-30`` and ``trial-31`` ran the trunk
+build (``account-27.txt``). ``trial-30`` to ``trial-32`` ran the trunk
 route again on copies of its ``5_grt.odb`` with a second route of the nets
-under the limit, and were rejected. Their DRC column is the trunk route's
-last marker count, against 150 in ``signoff-27``. ``probe-15`` tried the tool
+under the limit, and were rejected. ``trial-33`` is the route stage's
+second trunk pass of ``688560a`` (``flow/lib/route_trunks_again.tcl``) in a
+session of its own on a copy of ``signoff-27``'s ``5_trunks.odb``: every
+trunk net at 90% or more, lowest 90.3%. The DRC column of these four is the
+trunk route's last marker count, against 150 in ``signoff-27``. ``probe-15`` tried the tool
 row ``clock_slew_ss`` again with ``signoff`` 1.6d. It ran ``signoff run
 --only electrical`` on the own check's bad input from ``signoff-27``'s final
 database: a copy with a ``BUFx2`` as the ``clk`` port buffer, whose root

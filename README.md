@@ -27,9 +27,9 @@ its figures are in `runs/signoff-19.txt` and in its own README.
 
 The figures below come from run `signoff-27` unless the table names another
 run of `runs/runs.rst`. That run is one uninterrupted `make signoff
-FLOW_THREADS=12 ROUTE_THREADS=12` of commit `e6a14ec` (the mended RTL, with
-the flow that `main` still has) from a clean checkout beside the locked
-limits. It is not a release, because one clock-trunk net misses the trunk
+FLOW_THREADS=12 ROUTE_THREADS=12` of commit `e6a14ec` (the mended RTL) from
+a clean checkout beside the locked limits. `main` has since added a second
+clock-trunk pass to the route stage (commit `688560a`, see Status). It is not a release, because one clock-trunk net misses the trunk
 target (see the trunk row and Status). Release 1.3's figures stand in
 parentheses where they differ. The clock tree is the interleaved trunk of
 the design plan (rtt design, Clocking and scan): gates and leaf buffers as
@@ -179,9 +179,15 @@ Since release 1.3 (`runs/closure-5.rst`):
   off with setup +21.45 ps and FF hold +4.07 ps, 39,744 cells other than
   the registers and 6,751.2 um2 of cell area, but fails the trunk check on
   one net (see Open). A second trunk route of the nets under the limit,
-  with their pin tiles' lower layers blocked but for a window at each pin,
-  left that net at 85.7% and doubled the trunk route's markers (`trial-30`,
-  `trial-31`). It was not adopted.
+  with M2 to M4 blocked around their pins, left that net at 85.7% and doubled the trunk route's markers (`trial-30`
+  to `trial-32`). It was not adopted: the second route in the same session
+  drew the same wire, so such a route needs a session of its own.
+- The route stage routes any trunk net under 90% on M5 to M7 again after
+  the trunk route, in a session of its own, with M2 to M4 also blocked in
+  the other nets' open pin tiles around it (commit `688560a`). On
+  `signoff-27`'s trunk database (`trial-33`) it took
+  `clock_trunk_net_clk_1_97` from 85.7% to 95.9%; the router touched 17
+  other trunk nets, and the lowest is 90.3%. No whole run has used it yet.
 - `eco-9`, `main`'s ECO and later stages on a copy of `signoff-26`'s
   threshold database, ends `SIGNOFF PASS rtt: 28 passed` with setup +5.09
   ps, FF hold +4.03 ps, the slowest clock input at 50.6 ps, 40,591 cells
@@ -205,7 +211,8 @@ Open:
   of a VDD and VSS pair of M5 straps and their via stacks, before the wire
   climbs to M5. The trunk route made it, and every later stage kept it. Why
   the router climbs there through M3 is not known. A second trunk route
-  with windows at the pins did not change it (`trial-30`, `trial-31`). The
+  in the same session with the lower layers blocked around the net did not
+  change it (`trial-30` to `trial-32`). The
   RTL mend therefore has no released layout yet, and the next whole run
   waits on a fix of that route.
 - Margins: FF hold +4.1 ps and the slowest clock input 6.5 ps under its
