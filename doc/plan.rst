@@ -436,7 +436,8 @@ give, is outside these rules, because such a grant could then arrive after
 
 A ring reset alone leaves the fabric routing and dispatching. A fabric reset
 alone leaves the ring passing words, and commands addressed to the tile go
-out busy until the fabric is back.
+out busy until the fabric is back, except a read whose data the read buffer
+already holds, which goes out done with it.
 
 Clocking and scan
 =================
