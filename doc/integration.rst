@@ -11,8 +11,8 @@ on M9. The behaviour at every port is specified in the interface
 specification.
 
 Unless a figure names another run, it comes from the final database of run
-``signoff-19``, the run of release 1.3, through the views that ``make
-views`` wrote from it in run ``views-2`` and printed
+``signoff-28``, the run of release 1.4, through the views that ``make
+views`` wrote from it in run ``views-4`` and printed
 in ``build/rtt/views/views.log``. Figures that rest on the typical-only SRAM
 views are estimates, and are marked as such.
 
@@ -31,10 +31,10 @@ West edge, M4:
 =========================  =====  ==================
 Interface                  Pins   y (um)
 =========================  =====  ==================
-dispatch                   64     2.220 to 27.948
-injection                  44     2.124 to 27.372
+dispatch                   64     2.124 to 27.756
+injection                  44     2.892 to 27.180
 dequeue                    45     14.700 to 28.044
-re-arm                     7      15.660 to 26.796
+re-arm                     7      15.660 to 26.892
 ``rst_n``, ``clk``         2      76.524, 79.404
 west link                  86     80.556 to 88.716
 =========================  =====  ==================
@@ -44,9 +44,9 @@ North edge, M5:
 =============================  =====  ==================
 Interface                      Pins   x (um)
 =============================  =====  ==================
-ring in                        65     16.716 to 22.860
-``ring_rst_n``, ``ring_clk``   2      23.148, 23.820
-north link                     86     37.932 to 68.940
+ring in                        65     17.772 to 24.108
+``ring_rst_n``, ``ring_clk``   2      18.156, 24.972
+north link                     86     39.468 to 68.940
 ring out                       65     71.052 to 77.196
 =============================  =====  ==================
 
@@ -63,7 +63,7 @@ South edge, M5:
 =========================  =====  ==================
 Interface                  Pins   x (um)
 =========================  =====  ==================
-test                       36     2.124 to 35.820
+test                       36     2.124 to 33.036
 south link                 86     37.932 to 68.940
 =========================  =====  ==================
 
@@ -90,10 +90,10 @@ The north and south links lie over and under the central strip, and the
 east and west links at the router's height, so the link ranges of
 neighbouring tiles face each other. The two ends of one signal are not at
 the same position, though, because the pin placer orders each edge on its
-own. In ``signoff-19`` an output and the input it drives on the neighbour are
-up to 30.9 um apart along the edge between north and south (4.8 um on
-average going north, 7.7 um going south), and up to 7.3 um between east and
-west (about 2.6 um on average). The chip therefore needs a routing channel
+own. In ``signoff-28`` an output and the input it drives on the neighbour are
+up to 28.8 um apart along the edge between north and south (4.5 um on
+average going north, 7.6 um going south), and up to 6.9 um between east and
+west (about 2.8 um on average). The chip therefore needs a routing channel
 between the tiles for these jogs. The west link passes the compute core on
 its way to the next tile.
 
@@ -142,19 +142,19 @@ form a chip-level timer uses: the clock tree latency from the clock pin, a
 setup and hold check for every input and a clock-to-output delay for every
 output.
 
-Clock latency of run ``signoff-19``, from the clock pin to the register
+Clock latency of run ``signoff-28``, from the clock pin to the register
 clock pins, as the Liberty models carry it (no derate), with the derated
 mean arrival that the port budgets count from:
 
 ==========  ======  ==========  ==========  ===================
 Clock       Corner  Min (ps)    Max (ps)    Mean, derated (ps)
 ==========  ======  ==========  ==========  ===================
-clk         SS      222.5 (e)   339.4       290.9
-clk         TT      167.1 (e)   254.2       217.8
-clk         FF      135.3 (e)   206.5       175.8
-ring_clk    SS      84.0        102.3       89.7
-ring_clk    TT      62.3        71.6        66.3
-ring_clk    FF      49.6        55.1        52.9
+clk         SS      221.1 (e)   318.5       279.8
+clk         TT      164.5 (e)   243.7       209.3
+clk         FF      132.1 (e)   201.3       169.0
+ring_clk    SS      81.0        99.0        86.5
+ring_clk    TT      60.2        70.1        64.2
+ring_clk    FF      48.3        54.7        51.5
 ==========  ======  ==========  ==========  ===================
 
 (e) The shortest ``clk`` latency ends at a queue bank's clock pin: the SRAMs'
@@ -162,15 +162,15 @@ leaf buffers join the tree two levels above the registers' gates and leaf
 buffers, so the macros are clocked early by design. It rests on the
 typical-only SRAM view and is an estimate.
 
-The slowest clock transition at SS is 52.2 ps, at the input of a
-first-level trunk buffer, and 47.8 ps at a register's clock pin (32.9 ps at
-TT, 26.2 ps at FF), all within the 60 ps limit.
+The slowest clock transition at SS is 53.7 ps, at the input of a
+first-level trunk buffer, and 39.3 ps at a register's clock pin (27.5 ps at
+TT, 22.0 ps at FF), all within the 60 ps limit.
 
 Port timing
 -----------
 
 The checks and delays below are the worst of each interface in the Liberty
-models of run ``signoff-19``. A negative setup means the data may arrive that
+models of run ``signoff-28``. A negative setup means the data may arrive that
 long after the clock edge reaches the block's clock pin, because the
 capturing registers see the edge later. A hold means the data must stay
 that long after the edge at the pin. Clock-to-output is counted from the
@@ -178,53 +178,53 @@ edge at the clock pin, at the func SDC's load (8 fF on link outputs, 4 fF on
 the others). None of these paths starts or ends at a macro in any of the
 three models, so none of them rests on the SRAM views.
 
-Inputs, run ``signoff-19``:
+Inputs, run ``signoff-28``:
 
 =====================  =====  ========  ===========  ===========  ===========  ===========
 Interface              Pins   Clock     Setup SS     Setup FF     Hold SS      Hold FF
 =====================  =====  ========  ===========  ===========  ===========  ===========
-north link             43     clk       -6.3 ps      -17.5 ps     185.5 ps     116.4 ps
-south link             43     clk       -104.6 ps    -75.8 ps     178.0 ps     115.2 ps
-east link              43     clk       -96.3 ps     -69.4 ps     183.4 ps     124.6 ps
-west link              43     clk       -103.9 ps    -75.4 ps     184.3 ps     119.8 ps
-injection              42     clk       -100.5 ps    -74.4 ps     187.8 ps     123.4 ps
-dispatch (ready)       1      clk       91.2 ps      44.8 ps      205.1 ps     131.0 ps
-dequeue                7      clk       -121.8 ps    -86.1 ps     197.9 ps     124.2 ps
-re-arm                 7      clk       -71.2 ps     -59.1 ps     195.7 ps     122.7 ps
-ring in                65     ring_clk  24.7 ps      9.0 ps       32.0 ps      24.8 ps
+north link             43     clk       8.8 ps       -12.1 ps     161.4 ps     103.0 ps
+south link             43     clk       -86.0 ps     -64.0 ps     158.7 ps     106.9 ps
+east link              43     clk       -84.6 ps     -60.8 ps     180.1 ps     117.6 ps
+west link              43     clk       -98.4 ps     -71.8 ps     172.6 ps     111.6 ps
+injection              42     clk       -98.6 ps     -70.2 ps     179.1 ps     114.2 ps
+dispatch (ready)       1      clk       101.4 ps     47.0 ps      182.5 ps     114.4 ps
+dequeue                7      clk       -96.8 ps     -74.8 ps     186.7 ps     114.1 ps
+re-arm                 7      clk       -90.9 ps     -73.0 ps     186.4 ps     119.0 ps
+ring in                65     ring_clk  17.8 ps      5.2 ps       31.5 ps      25.0 ps
 =====================  =====  ========  ===========  ===========  ===========  ===========
 
-Outputs, run ``signoff-19``:
+Outputs, run ``signoff-28``:
 
 =====================  =====  ========  ===================  ===================
 Interface              Pins   Clock     Clock-to-output SS   Clock-to-output FF
 =====================  =====  ========  ===================  ===================
-north link             43     clk       549.8 to 649.7 ps    311.1 to 364.2 ps
-south link             43     clk       411.5 to 526.2 ps    233.1 to 296.6 ps
-east link              43     clk       413.7 to 541.1 ps    234.7 to 303.2 ps
-west link              43     clk       467.5 to 570.3 ps    265.6 to 315.0 ps
-injection              2      clk       413.1 to 478.7 ps    237.8 to 271.7 ps
-dispatch               63     clk       400.7 to 485.1 ps    231.1 to 274.6 ps
-dequeue                38     clk       411.6 to 705.8 ps    238.9 to 399.6 ps
-ring out               65     ring_clk  204.0 to 311.6 ps    112.4 to 167.9 ps
+north link             43     clk       535.0 to 649.4 ps    298.9 to 364.2 ps
+south link             43     clk       421.7 to 532.3 ps    238.2 to 296.0 ps
+east link              43     clk       411.7 to 586.6 ps    233.8 to 326.2 ps
+west link              43     clk       454.8 to 548.7 ps    262.4 to 304.1 ps
+injection              2      clk       483.1 to 490.5 ps    272.1 to 276.9 ps
+dispatch               63     clk       391.4 to 544.8 ps    223.3 to 309.4 ps
+dequeue                38     clk       399.0 to 623.2 ps    231.5 to 359.9 ps
+ring out               65     ring_clk  245.0 to 304.7 ps    131.7 to 165.0 ps
 =====================  =====  ========  ===================  ===================
 
 As an example, take a north link output of this tile into the south link of
-the tile above at SS. The output leaves at most 649.7 ps after the edge at
-this tile's clock pin, and the neighbour takes it up to 104.6 ps after the
-edge at its own pin. That leaves 1,000 - 649.7 + 104.6 = 454.9 ps for the
+the tile above at SS. The output leaves at most 649.4 ps after the edge at
+this tile's clock pin, and the neighbour takes it up to 86.0 ps after the
+edge at its own pin. That leaves 1,000 - 649.4 + 86.0 = 436.6 ps for the
 wire, the skew between the two tiles' clock pins, the chip's uncertainty and
 its derates. For hold at FF, the same output changes no sooner than
-311.1 ps, against a hold of 115.2 ps, so the two tiles' clock pins may
-differ by up to 195.9 ps before hold is at risk, even with no wire delay.
+298.9 ps, against a hold of 106.9 ps, so the two tiles' clock pins may
+differ by up to 192.0 ps before hold is at risk, even with no wire delay.
 
 The TT figures are in the views' log. The reset inputs have setup checks
-only: ``rst_n`` -221.0 ps against ``clk``, and ``ring_rst_n`` -16.7 ps
-against ``ring_clk`` and -218.2 ps against ``clk``, at SS. They come from
+only: ``rst_n`` -211.5 ps against ``clk``, and ``ring_rst_n`` 32.6 ps
+against ``ring_clk`` and -89.9 ps against ``clk``, at SS. They come from
 the one-period bounds of the constraints on these asynchronous wires. In
 func mode ``scan_en`` and ``test_mode`` are held at 0 and have no checks.
 The test ports are timed in the models (16 ``scan_in`` inputs at
--108.0 ps setup and 193.4 ps hold at SS), but only shift mode uses them.
+-110.5 ps setup and 177.7 ps hold at SS), but only shift mode uses them.
 
 Resets
 ======
@@ -346,12 +346,12 @@ chip that holds 2% from its bumps to every cell must count both. A chip that
 feeds each strap at a few points will also see drop along the M9 straps
 themselves, which the block's figure does not include.
 
-Run ``signoff-19``:
+Run ``signoff-28``:
 
 =======================  =====================================================
 Figure                   Value
 =======================  =====================================================
-power, workload at TT    89.5 mW (75.8 mW in the macros), about 128 mA a rail
+power, workload at TT    89.7 mW (75.8 mW in the macros), about 128 mA a rail
 static drop, VDD         1.33% (9.3 mV), at the code descriptor macro
 static drop, VSS         1.00% (7.0 mV), at the code descriptor macro
 =======================  =====================================================
@@ -379,8 +379,8 @@ Hand-off views
 
 ``make views`` writes the views from the final database into
 ``build/rtt/views/``. Each Liberty model and each mode's SDC is written in an
-OpenROAD session of its own. On the database of ``signoff-19`` (run
-``views-2``) the views took about 4 minutes, one session after another at
+OpenROAD session of its own. On the database of ``signoff-28`` (run
+``views-4``) the views took about 5 minutes, one session after another at
 two threads each.
 
 =====================  ======================  ==================================================

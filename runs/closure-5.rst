@@ -8,8 +8,8 @@ function: hold buffers, slew buffers, gate clones and clock power. The outline, 
 limits, the block's function and the tree's structure (interleaved trunk,
 gates and leaf buffers as peers, trunk routed first) stay. Its rows in
 ``runs.rst`` are ``account-1``, ``probe-12`` and ``probe-13``, ``trial-9`` to
-``trial-33``, ``eco-6`` to ``eco-9``, ``views-3``, ``account-2`` and the whole
-runs named below.
+``trial-33``, ``eco-6`` to ``eco-9``, ``views-3`` and ``views-4``,
+``account-2`` and ``account-3`` and the whole runs named below.
 
 The account of release 1.3
 ==========================
@@ -628,17 +628,39 @@ layers that the blockages cover. This pass is the route stage's
 (``flow/lib/route_trunks_again.tcl``). It runs only when a net is under the
 limit.
 
-Release
-=======
+Release 1.4
+===========
 
-Release 1.3 (``33adef2``, ``signoff-19``) is still the release. Its RTL has
-the queue-state fault that ``e6a14ec`` mends. ``signoff-27`` is the whole
-run of the mended commit. It signs off and betters release 1.3 on setup,
-cells, hold buffers and area. It is not a release while its trunk check
-fails on ``clock_trunk_net_clk_1_97``. The next step is to route the
-trunk nets under the limit again in a session of their own (after
-``5_trunks.odb``, with the other trunk nets' wires kept), or to find why
-that net's driver climbs through M3. A whole ``make signoff`` must then
-run again. The smaller tree of ``signoff-20`` is commit
-``e047366``, and the counter table's gates with ``check-gate-hold`` are
-commit ``ac80a52``.
+``signoff-28`` is one uninterrupted ``make signoff FLOW_THREADS=12
+ROUTE_THREADS=12`` of ``688560a`` from a clean checkout beside the locked
+limits. It took 1 hour 57 minutes (``runs/signoff-28.txt``):
+
+- Its stages up to the trunk route repeated ``signoff-27``'s.
+- The second trunk pass repeated ``trial-33``: ``clock_trunk_net_clk_1_97``
+  went from 85.7% to 95.9%, 18 trunk nets changed in all, and the lowest
+  share is 90.3%.
+- The scratch route reached 0 markers at its 23rd value, in 2,208 s.
+- The threshold stage read SS setup +16.7 ps, FF hold -4.3 ps on one
+  endpoint and 10 slews over the limit.
+- One ECO round of 34 cells routed clean in 1,311 s, with SS setup
+  +18.4 ps, FF hold +3.9 ps and no slew over the limit. The clearing stage
+  had no marker to clear.
+
+The sign-off ended ``SIGNOFF PASS rtt: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record``, and all six own checks passed.
+The trunk check found 449 of 449 nets at 90% or more, lowest 90.3%. Against
+release 1.3 (``signoff-19``):
+
+- setup +18.44 ps (+4.94)
+- FF hold +3.91 ps (+4.04)
+- 39,748 cells other than the 7,143 registers (45,157), 3,223 of them
+  hold buffers (8,199, ``account-3``, ``runs/account-28.txt``)
+- cell area 6,751.9 um2 (7,143.3)
+- power 89.66 mW (89.54), of it 9.12 mW in the clock network (8.92)
+- the slowest clock-network input at SS 53.7 ps (52.2)
+
+Release 1.4 is ``688560a``, and ``signoff-28`` is its release run. The
+hand-off views come from ``make views`` on its final database
+(``views-4``). The smaller tree of ``signoff-20`` is commit ``e047366``, and
+the counter table's gates with ``check-gate-hold`` are commit ``ac80a52``.
+Neither is on ``main``, so the clock power is not recovered.

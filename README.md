@@ -12,81 +12,80 @@ flat level in ASAP7 at 1.0 GHz, built for a ten-year service grade.
 
 ![Floorplan of the final block](runs/rtt_layout.png)
 
-The final database of run `signoff-19`: the sixteen queue banks (B0 to B15)
+The final database of run `signoff-28`: the sixteen queue banks (B0 to B15)
 and the code and base descriptor macros, logic and flip-flop density in the
 channels, the central strip and the band, and the pins on each edge by
 interface.
 
 ## Targets and results
 
-Release 1.3 is commit `33adef2` (run `signoff-19`), and it is still the
-release. Its RTL has a fault that `main` mends: with 48 or 64 handlers the
-queue state (table 7) reads 128 too many once a tail pointer has wrapped
-and its head has not. Release 1.3 is rebuilt by `git checkout 33adef2`, and
-its figures are in `runs/signoff-19.txt` and in its own README.
+Release 1.4 is commit `688560a`. Run `signoff-28` is one uninterrupted `make
+signoff FLOW_THREADS=12 ROUTE_THREADS=12` of that commit from a clean
+checkout beside the locked limits, and every figure below comes from it
+unless the table names another run of `runs/runs.rst`. Release 1.4 is
+rebuilt by `git checkout 688560a`; later commits change records and
+documents only. It mends a fault of release 1.3 (commit `33adef2`, run
+`signoff-19`): with 48 or 64 handlers the queue state (table 7) read 128 too
+many once a tail pointer had wrapped and its head had not. Release 1.3 is
+rebuilt by `git checkout 33adef2`, and its figures stand in parentheses
+where they differ. The clock tree is the interleaved trunk of the design
+plan (rtt design, Clocking and scan): gates and leaf buffers as peers one
+cell above every register, trunk levels that deal each region's sinks out
+to their buffers in turn, and the trunk routed first and held fixed while
+every other net is routed. Release 1.2 (commit `32b3e2c`, run `signoff-7`,
+the tree builder's tree) is rebuilt by `git checkout 32b3e2c`. The hand-off
+views and the integration notes come from `make views` on `signoff-28`'s
+final database (run `views-4`). Timing is the sign-off command's on
+extracted parasitics: SS (0.63 V, 100 C) for setup and hold, FF for hold,
+with the grade's derates (late cell 1.09, early 0.95, nets 5%, SRAM
+instances 1.20 and 0.90). Figures that rest on the typical-only SRAM views
+are estimates.
 
-The figures below come from run `signoff-27` unless the table names another
-run of `runs/runs.rst`. That run is one uninterrupted `make signoff
-FLOW_THREADS=12 ROUTE_THREADS=12` of commit `e6a14ec` (the mended RTL) from
-a clean checkout beside the locked limits. `main` has since added a second
-clock-trunk pass to the route stage (commit `688560a`, see Status). It is not a release, because one clock-trunk net misses the trunk
-target (see the trunk row and Status). Release 1.3's figures stand in
-parentheses where they differ. The clock tree is the interleaved trunk of
-the design plan (rtt design, Clocking and scan): gates and leaf buffers as
-peers one cell above every register, trunk levels that deal each region's
-sinks out to their buffers in turn, and the trunk routed first and held
-fixed while every other net is routed. Release 1.2 (commit `32b3e2c`, run
-`signoff-7`, the tree builder's tree) is rebuilt by `git checkout 32b3e2c`.
-The hand-off views and the integration notes are release 1.3's: `make
-views` on `signoff-19`'s final database (run `views-2`). Timing is the
-sign-off command's on extracted parasitics: SS (0.63 V, 100 C) for setup
-and hold, FF for hold, with the grade's derates (late cell 1.09, early 0.95,
-nets 5%, SRAM instances 1.20 and 0.90). Figures that rest on the
-typical-only SRAM views are estimates.
-
-`signoff-27` ends in `SIGNOFF PASS rtt: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record`, with the lock judged and
-passing. Five of the six own checks pass: Vt mix, clock transitions at SS,
-four-state reset simulation, floorplan and scan shift. The clock-trunk
-layer check fails on one net (`runs/signoff-27.txt`).
+Signed off: `signoff-28` ends in `SIGNOFF PASS rtt: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, with the
+lock judged and passing, and all six own checks pass: Vt mix, clock-trunk
+layers, clock transitions at SS, four-state reset simulation, floorplan and
+scan shift (`runs/signoff-28.txt`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 1.0 GHz, SS, OCV, aging, 30 ps uncertainty | WNS >= 0 | +21.45 ps in func (counter table's `done_handler[3]` to `apply_is_one_less`), shift +672.5 ps (+4.94 ps, +655.3 ps) | `signoff-27` |
-| hold at SS and FF, 10 ps uncertainty | >= 0 | +4.07 ps at FF (a scan shift in the counter table), +22.7 ps at SS, both modes (+4.04 ps, +19.7 ps) | `signoff-27` |
-| maximum transition | 60 ps clock, 120 ps data, at SS | clock network 53.5 ps at SS (slowest of 8,919 inputs, a first-level trunk buffer; 52.2 ps), 27.4 ps at the registers at TT in sign-off; data 109.8 ps at SS, none over | `signoff-27`, clock at SS from the own check `make check-clock-slew` (the sign-off does not apply the clock limit at SS, see Status) |
-| clock trunks | >= 90% of each clock net above the last buffer level on M5 to M7 | **missed**: 448 of 449 trunk nets pass; `clock_trunk_net_clk_1_97` has 85.7% of its 20.6 um there; 20 at 90 to 95%, 340 at 95 to 99%, 88 at 99% or more; report `runs/trunk_layers_signoff-27.rpt` (release 1.3: 434 of 434, lowest 90.4%, `runs/trunk_layers.rpt`) | `signoff-27` |
-| routing layers | signals on M1 to M7, M8 and M9 power only | no signal wire on M8 or M9; no router marker; routing check passes | `signoff-27` |
-| static IR drop | 2% per rail | 1.33% VDD, 1.00% VSS, worst at the code descriptor macro (estimate: macro power from Liberty) | `signoff-27` |
-| DRC, LVS | kit deck; pins on their nets | pass (deck of 258 rules; metal traced to pins, no LVS deck in the kit) | `signoff-27` |
-| wavelets per router port per cycle | >= 1.0 | 1.0 | bench `workload` in `signoff-27` |
-| local arrivals per cycle, to different banks | >= 2.0 | 2.0 | bench `workload` in `signoff-27` |
-| dispatches per cycle | >= 1.0 | 1.0 | bench `workload` in `signoff-27` |
-| router hop without contention | <= 4 cycles | 4 | bench `latency` in `signoff-27` |
-| local ramp to task without contention | <= 7 cycles | 7 | bench `latency` in `signoff-27` |
-| standard cells | about 50,000 (estimate); `HANDLERS` nearest to it | 34,720 synthesised (34,940) and 18 macros, `HANDLERS` = 64; 46,887 after the tree, repair and ECO, 39,744 of them other than the 7,143 registers (45,157), 230,927 with taps, endcaps and fill; 3,223 of them hold buffers (8,199) | `signoff-27` (`synth-1` chose `HANDLERS`; cells by stage from `account-2`, `runs/account-27.txt`) |
-| utilization | 56% at RTL freeze | 55.9% synthesised; 66.2% cells and macros after routing (67.5%) | `signoff-27` |
-| outline | fixed at RTL freeze | die 106.866 x 190.62 um, 20,370.8 um2 (the locked area goal and the shape goals pass) | `signoff-27` |
-| pin edges, macro orientation, channel rows, macro gaps | as the plan | floorplan check passes (16 checks) on the final database | `signoff-27` |
-| Vt mix | SLVT <= 32% of cells | 1.9% (2.2%) | `signoff-27` |
-| scan | 16 chains on `clk`, one on `ring_clk` | 17 chains shift through on the final netlist, broken copy rejected | `signoff-27` |
-| reset | no control output unknown after reset | 18 of 18 known, synthesised and final netlists | `signoff-27` |
-| clock | reported | mean arrival 291 ps at SS, skew 54.7 ps, port skew 28.0 ps (limit 50); clock power 9.12 mW (8.92 mW) | `signoff-27` |
-| power | reported | 89.7 mW on the workload (89.5 mW; an estimate: macro power from Liberty) | `signoff-27` |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff-27` |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff-27` |
+| setup at 1.0 GHz, SS, OCV, aging, 30 ps uncertainty | WNS >= 0 | +18.44 ps in func (counter table's `done_handler[3]` to `apply_is_one_less`), shift +671.6 ps (+4.94 ps, +655.3 ps) | `signoff-28` |
+| hold at SS and FF, 10 ps uncertainty | >= 0 | +3.91 ps at FF (a scan shift in the counter table), +21.4 ps at SS, both modes (+4.04 ps, +19.7 ps) | `signoff-28` |
+| maximum transition | 60 ps clock, 120 ps data, at SS | clock network 53.7 ps at SS (slowest of 8,919 inputs, a first-level trunk buffer; 52.2 ps), 27.5 ps at the registers at TT in sign-off; data 111.0 ps at SS, none over | `signoff-28`, clock at SS from the own check `make check-clock-slew` (the sign-off does not apply the clock limit at SS, see Status) |
+| clock trunks | >= 90% of each clock net above the last buffer level on M5 to M7 | 449 of 449 trunk nets pass, lowest 90.3% (`clock_trunk_net_clk_1_34`, 22.7 um); 23 at 90 to 95%, 339 at 95 to 99%, 87 at 99% or more; report `runs/trunk_layers.rpt` | `signoff-28` |
+| routing layers | signals on M1 to M7, M8 and M9 power only | no signal wire on M8 or M9; no router marker; routing check passes | `signoff-28` |
+| static IR drop | 2% per rail | 1.33% VDD, 1.00% VSS, worst at the code descriptor macro (estimate: macro power from Liberty) | `signoff-28` |
+| DRC, LVS | kit deck; pins on their nets | pass (deck of 258 rules; metal traced to pins, no LVS deck in the kit) | `signoff-28` |
+| wavelets per router port per cycle | >= 1.0 | 1.0 | bench `workload` in `signoff-28` |
+| local arrivals per cycle, to different banks | >= 2.0 | 2.0 | bench `workload` in `signoff-28` |
+| dispatches per cycle | >= 1.0 | 1.0 | bench `workload` in `signoff-28` |
+| router hop without contention | <= 4 cycles | 4 | bench `latency` in `signoff-28` |
+| local ramp to task without contention | <= 7 cycles | 7 | bench `latency` in `signoff-28` |
+| standard cells | about 50,000 (estimate); `HANDLERS` nearest to it | 34,720 synthesised (34,940) and 18 macros, `HANDLERS` = 64; 46,891 after the tree, repair and ECO, 39,748 of them other than the 7,143 registers (45,157), 230,908 with taps, endcaps and fill; 3,223 of them hold buffers (8,199) | `signoff-28` (`synth-1` chose `HANDLERS`; cells by stage from `account-3`, `runs/account-28.txt`) |
+| utilization | 56% at RTL freeze | 55.9% synthesised; 66.2% cells and macros after routing (67.5%) | `signoff-28` |
+| outline | fixed at RTL freeze | die 106.866 x 190.62 um, 20,370.8 um2 (the locked area goal and the shape goals pass) | `signoff-28` |
+| pin edges, macro orientation, channel rows, macro gaps | as the plan | floorplan check passes (16 checks) on the final database | `signoff-28` |
+| Vt mix | SLVT <= 32% of cells | 1.9% (2.2%) | `signoff-28` |
+| scan | 16 chains on `clk`, one on `ring_clk` | 17 chains shift through on the final netlist, broken copy rejected | `signoff-28` |
+| reset | no control output unknown after reset | 18 of 18 known, synthesised and final netlists | `signoff-28` |
+| clock | reported | mean arrival 291 ps at SS, skew 55.1 ps, port skew 28.0 ps (limit 50); clock power 9.12 mW (8.92 mW) | `signoff-28` |
+| power | reported | 89.7 mW on the workload (89.5 mW; an estimate: macro power from Liberty) | `signoff-28` |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff-28` |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff-28` |
 
 ## Status
 
-`main` is not released. Its whole run `signoff-27` (commit `e6a14ec`, 1 hour
-51 minutes at twelve threads from a clean checkout beside the locked limits)
-ends in SIGNOFF PASS and passes five of the six own checks. The trunk
-check fails: `clock_trunk_net_clk_1_97` has 85.7% of its wire on M5 to M7.
-The trunk route ran that net's driver 1.8 um along M3 beside a pair of M5
-supply straps (`runs/closure-5.rst`). Against release 1.3, the run gains
-16.5 ps of setup margin, keeps the FF hold margin, and has 5,413 fewer cells
-other than the registers (4,976 fewer hold buffers) and 392 um2 less cell
-area. Its clock network uses 0.2 mW more.
+Signed off by the sign-off command in `signoff-28` (commit `688560a`,
+1 hour 57 minutes at twelve threads from a clean checkout beside the locked
+limits), with every own check passing, the clock-trunk layer check included
+(449 of 449 trunk nets at 90% or more on M5 to M7, lowest 90.3%). Against
+release 1.3 it mends the queue state of table 7. It gains 13.5 ps of setup
+margin and gives up 0.13 ps of FF hold margin (+3.91 against +4.04 ps). It
+has 5,409 fewer cells other than the registers, 4,976 fewer hold buffers
+and 391 um2 less cell area. Its clock network uses 0.2 mW more. Its first
+whole run, `signoff-27` (commit `e6a14ec`), failed the trunk check on one
+net at 85.7%. The route stage's second trunk pass (commit `688560a`) takes
+that net to 95.9%.
 
 Release 1.3 was signed off by the sign-off command in `signoff-19` (commit `33adef2`,
 2 hours 12 minutes at twelve threads from a clean checkout beside the locked limits),
@@ -178,7 +177,7 @@ Since release 1.3 (`runs/closure-5.rst`):
   at the 22nd value, and one ECO round of 30 cells routed clean. It signs
   off with setup +21.45 ps and FF hold +4.07 ps, 39,744 cells other than
   the registers and 6,751.2 um2 of cell area, but fails the trunk check on
-  one net (see Open). A second trunk route of the nets under the limit,
+  one net. A second trunk route of the nets under the limit,
   with M2 to M4 blocked around their pins, left that net at 85.7% and doubled the trunk route's markers (`trial-30`
   to `trial-32`). It was not adopted: the second route in the same session
   drew the same wire, so such a route needs a session of its own.
@@ -187,7 +186,8 @@ Since release 1.3 (`runs/closure-5.rst`):
   the other nets' open pin tiles around it (commit `688560a`). On
   `signoff-27`'s trunk database (`trial-33`) it took
   `clock_trunk_net_clk_1_97` from 85.7% to 95.9%; the router touched 17
-  other trunk nets, and the lowest is 90.3%. No whole run has used it yet.
+  other trunk nets, and the lowest is 90.3%. `signoff-28`, the release
+  run of 1.4, is the first whole run with it.
 - `eco-9`, `main`'s ECO and later stages on a copy of `signoff-26`'s
   threshold database, ends `SIGNOFF PASS rtt: 28 passed` with setup +5.09
   ps, FF hold +4.03 ps, the slowest clock input at 50.6 ps, 40,591 cells
@@ -200,23 +200,15 @@ Open:
 
 - The sign-off's electrical check does not hold the clock network to the
   SDC's 60 ps clock-path limit at SS (`tb/pending`, `clock_slew_ss`, a
-  tool row; tried again in `probe-11` and `probe-14` on the release database
+  tool row; tried again in `probe-11` and `probe-14` on release 1.3's database
   with a weak port buffer, 74.3 ps at the root's input, and in `probe-15` on
   `signoff-27`'s, 77.6 ps, and it passed); the own check
   `make check-clock-slew` stands in within `make signoff`.
-- The trunk target is missed on `main`. In `signoff-27` one of the
-  449 trunk nets, `clock_trunk_net_clk_1_97` (20.6 um, a first-level net
-  from a trunk buffer to four clock gates), has 85.7% of its wire on M5 to
-  M7. Of its 2.09 um of M3, 1.83 um run from the driver's pin, 0.43 um east
-  of a VDD and VSS pair of M5 straps and their via stacks, before the wire
-  climbs to M5. The trunk route made it, and every later stage kept it. Why
-  the router climbs there through M3 is not known. A second trunk route
-  in the same session with the lower layers blocked around the net did not
-  change it (`trial-30` to `trial-32`). The
-  RTL mend therefore has no released layout yet, and the next whole run
-  waits on a fix of that route.
-- Margins: FF hold +4.1 ps and the slowest clock input 6.5 ps under its
-  limit in `signoff-27` (setup +21.5 ps); release 1.3 had setup +4.9 ps. The route stage's estimate of the worst
+- Margins are thin: FF hold +3.9 ps, the slowest clock input 6.3 ps under
+  its limit, and the lowest trunk net 0.3 points over its limit in
+  `signoff-28` (setup +18.4 ps). A trunk net under the limit after the trunk
+  route is routed again, and the router may then move other trunk nets by a
+  few points (`trial-33`). The route stage's estimate of the worst
   setup paths is still optimistic in their clocks (rtt design, Timing
   correlation).
 - Router markers against the supply via stacks at x = 50.03 and 55.43 um
@@ -254,8 +246,8 @@ Open:
   catches all 50.
 - The Liberty models carry no shift mode, and no chip-level flow has read
   the abstract or the models (`doc/integration.rst`).
-- A whole `make signoff` takes about 1 hour 51 minutes at twelve threads
-  (`signoff-27`); CI runs the flow only to placement.
+- A whole `make signoff` takes about 2 hours at twelve threads
+  (`signoff-28`: 1 hour 57 minutes); CI runs the flow only to placement.
 
 The block is flat, so the check of flat timing across a hierarchy does not
 apply to it.
@@ -267,8 +259,8 @@ apply to it.
 | RTL | `rtl/` | committed |
 | flow and grade setup script | `flow/`, `mk/`, `Makefile`, `scripts/grade_setup.tcl`, `constraints/` | committed |
 | routed database, GDS, netlist, SPEF | `build/rtt/6_final.*` | `make signoff` (every stage to the GDS, then the sign-off and own checks), not committed |
-| abstract LEF, Liberty at SS, TT and FF, SDC of each mode | `build/rtt/views/` | `make views`, each Liberty corner in a session of its own, from an SDC without the port driver; `views-2` wrote them from `signoff-19`'s final database |
-| clock-trunk layer report | `runs/trunk_layers.rpt` | `make check-trunk` on the final database of `signoff-19` |
+| abstract LEF, Liberty at SS, TT and FF, SDC of each mode | `build/rtt/views/` | `make views`, each Liberty corner in a session of its own, from an SDC without the port driver; `views-4` wrote them from `signoff-28`'s final database |
+| clock-trunk layer report | `runs/trunk_layers.rpt` | `make check-trunk` on the final database of `signoff-28` |
 | integration notes | `doc/integration.rst` | committed |
 | analysis scripts of the closure records | `scripts/` other than `grade_setup.tcl` | outside the build and CI; they run at the commits that added them (`15fec03`, `cdba8c3`, `5eae06a`, `e154115`), as `runs/closure-5.rst` used them |
 
@@ -296,8 +288,8 @@ the stage inputs of release 1.3) passed with an empty home.
 | target | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make swap`, `make eco`, `make clear`, `make final`, `make gds` | flow stages; each rebuilds when the content of its inputs changes, and saves its database under `build/rtt/`; `make route` routes the clock trunk alone, then every other net around it; `make swap` is the threshold stage on the routed database's extraction, `make eco` the hold and slew ECO with incremental routing, `make clear` the marker-clearing route |
-| `make signoff` | every stage to the GDS, `signoff run signoff/rtt.toml` on all checks with `--record`, then the own checks; about 1 hour 51 minutes at twelve threads (`FLOW_THREADS=12 ROUTE_THREADS=12`) |
-| `make views` | the hand-off views from the final database, about 4 minutes |
+| `make signoff` | every stage to the GDS, `signoff run signoff/rtt.toml` on all checks with `--record`, then the own checks; about 2 hours at twelve threads (`FLOW_THREADS=12 ROUTE_THREADS=12`) |
+| `make views` | the hand-off views from the final database, about 5 minutes |
 | `make account` | cells and area by stage, hold buffers by path, slew repair, power at TT by group and ungated registers, from a full build and its sign-off folder (`ACCOUNT_BUILD` names another build); `make test-account` must see it refuse tables without the macros' power |
 | `make repair` | repair on extracted parasitics with incremental routing; not in the chain to the GDS (its first round took 35 minutes and gained no setup, `runs/closure-2.rst`) |
 | `make own-checks` | Vt mix, clock-trunk layers, clock transitions at SS on the final database, four-state reset simulation, floorplan check and scan shift, each first failing on its bad input |
@@ -319,4 +311,4 @@ copies under `build/kit/`.
 - `doc/design_review.rst`: both reviews of the plan and what covers each case
 - `doc/integration.rst`: notes for chip integration: pins, clock, port timing, supplies, resets, route loading, views
 - `model/findings.rst`: what the protocol models check and found
-- `runs/`: the table of runs and the records of those that decided something; `closure-1.rst` covers the misses of `signoff-1` class by class and the review findings R-1 to R-4, `closure-2.rst` those of `signoff-3` and the closing run `signoff-7`, `closure-3.rst` the fourth clock-tree structure and why its first runs failed, `closure-4.rst` its closure and the release run `signoff-19`, `closure-5.rst` the account of release 1.3 and the recovery of its hold buffers, slew buffers and clock power, with the runs `signoff-20` to `signoff-26`, the trace of the patch's route, and `signoff-27`, the whole run of the queue-state mend, with its trunk miss
+- `runs/`: the table of runs and the records of those that decided something; `closure-1.rst` covers the misses of `signoff-1` class by class and the review findings R-1 to R-4, `closure-2.rst` those of `signoff-3` and the closing run `signoff-7`, `closure-3.rst` the fourth clock-tree structure and why its first runs failed, `closure-4.rst` its closure and the release run `signoff-19`, `closure-5.rst` the account of release 1.3 and the recovery of its hold buffers, slew buffers and clock power, with the runs `signoff-20` to `signoff-26`, the trace of the patch's route, `signoff-27`, the whole run of the queue-state mend, with its trunk miss, and the release run `signoff-28`
