@@ -283,7 +283,9 @@ stage inputs of release 1.2 with the clock-transition check) 21.5 minutes
 at three threads for each part beside a running sign-off, and `ci-16`
 (commit `b1fbe6e`, the same code with later records) 15.0 minutes at the
 makefile's threads with nothing else running; `ci-18` (commit `3885d1f`,
-the stage inputs of release 1.3) passed with an empty home.
+the stage inputs of release 1.3) passed with an empty home, and `ci-28`
+(commit `a13d518`, the records of release 1.4) in 10.9 minutes with an empty
+home.
 
 | target | what it does |
 |---|---|
