@@ -601,12 +601,11 @@ hop count less one, and a word with hop count 0 addresses this stage.
 A read therefore takes at least two passes, and the host repeats every
 command that returns busy. A host keeps at most one command for each stage on
 the ring. With more, no command has priority and progress is not assured. A
-read is taken in the pass that starts it, which is its last busy pass.
-Nothing is lost silently. Every command that the
-stage takes, write or read, frees the read buffer, so a read never returns
-data older than a write that was taken after the read started. The data
-returned is the table's content when the read was performed in the ``clk``
-domain, between the two passes.
+read is taken in the pass that starts it. Nothing is lost silently. Every
+command that the stage takes, write or read, frees the read buffer, so a read
+never returns data older than a write that was taken after the read started.
+The data returned is the table's content when the read was performed in the
+``clk`` domain, between the two passes.
 
 A command whose index has bit 39 or 38 set is done with no effect and reads
 0.

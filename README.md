@@ -24,9 +24,7 @@ signoff FLOW_THREADS=12 ROUTE_THREADS=12` of that commit from a clean
 checkout beside the locked limits, and every figure below comes from it
 unless the table names another run of `runs/runs.rst`. Release 1.4 is
 rebuilt by `git checkout 688560a`; later commits change records and
-documents only. It mends a fault of release 1.3 (commit `33adef2`, run
-`signoff-19`): with 48 or 64 handlers the queue state (table 7) read 128 too
-many once a tail pointer had wrapped and its head had not. Release 1.3 is
+documents only. Release 1.3 (commit `33adef2`, run `signoff-19`) is
 rebuilt by `git checkout 33adef2`, and its figures stand in parentheses
 where they differ. The clock tree is the interleaved trunk of the design
 plan (rtt design, Clocking and scan): gates and leaf buffers as peers one
@@ -79,13 +77,11 @@ Signed off by the sign-off command in `signoff-28` (commit `688560a`,
 1 hour 57 minutes at twelve threads from a clean checkout beside the locked
 limits), with every own check passing, the clock-trunk layer check included
 (449 of 449 trunk nets at 90% or more on M5 to M7, lowest 90.3%). Against
-release 1.3 it mends the queue state of table 7. It gains 13.5 ps of setup
-margin and gives up 0.13 ps of FF hold margin (+3.91 against +4.04 ps). It
-has 5,409 fewer cells other than the registers, 4,976 fewer hold buffers
-and 391 um2 less cell area. Its clock network uses 0.2 mW more. Its first
-whole run, `signoff-27` (commit `e6a14ec`), failed the trunk check on one
-net at 85.7%. The route stage's second trunk pass (commit `688560a`) takes
-that net to 95.9%.
+release 1.3 it gains 13.5 ps of setup margin and gives up 0.13 ps of FF
+hold margin (+3.91 against +4.04 ps). It has 5,409 fewer cells other than
+the registers, 4,976 fewer hold buffers and 391 um2 less cell area. Its
+clock network uses 0.2 mW more. What it changes is listed under "Since
+release 1.3" below.
 
 Release 1.3 was signed off by the sign-off command in `signoff-19` (commit `33adef2`,
 2 hours 12 minutes at twelve threads from a clean checkout beside the locked limits),
@@ -140,61 +136,33 @@ release 1.2: the interleaved clock trunk and its routing, the hold and
 slew ECO stage and the marker-clearing stage in the chain to the GDS, and
 the own clock-transition check.
 
-Since release 1.3 (`runs/closure-5.rst`):
+Since release 1.3 (`runs/closure-5.rst` records the runs behind each
+change):
 
+- Release 1.4 mends the queue state (table 7) with 48 or 64 handlers: the
+  difference of a queue's pointers is formed at their own width (RTL
+  `e6a14ec`), and the locked `errors` run, which reads it across a pointer
+  wrap, passes on the RTL and both netlists in `signoff-28`.
+- The route stage routes a trunk net under the trunk target (90% on M5 to
+  M7) again in a session of its own (commit `688560a`,
+  `flow/lib/route_trunks_again.tcl`): in `signoff-28` it takes
+  `clock_trunk_net_clk_1_97` from 85.7% to 95.9%.
 - `make account` counts cells and area by stage, hold buffers by the paths
   they serve, slew repair and power by group from a build's databases
-  (`account-1` on `signoff-19`: 8,199 hold buffers, 5,407 of them on scan
-  shifts between leaf cells, and 9,818 slew buffers, 7,940 of them kept
-  from the timing-driven placement; power within 0.02% of the sign-off's).
+  (`account-3` on `signoff-28`, `runs/account-28.txt`).
 - The clock stage stitches the scan chains again by leaf cell and repairs
-  hold to 10 ps in place of 15 ps, a margin set from paired FF hold slacks
-  of the same endpoints at the clock stage, on global route and on
-  extraction (`probe-12`). On release 1.3's placement the clock stage puts
-  in 2,655 hold buffers against 7,531 (`trial-13`).
-- The route stage's and the placement's slew margins were tested against
-  `signoff-19`'s extraction (`probe-13`) and stay at 30% and 20%.
+  hold to 10 ps, a margin set from paired FF hold slacks of the same
+  endpoints at the clock stage, on global route and on extraction
+  (`probe-12`); `signoff-28` has 3,223 hold buffers (8,199).
+- The route stage's and the placement's slew margins are 30% and 20%,
+  tested against release 1.3's extraction (`probe-13`).
 - The clearing stage exits cleanly when it has no marker to clear or no
-  gain; both paths stopped a whole run (`signoff-20`, `signoff-21`).
-- `main` builds release 1.3's tree with these changes. The route of the
-  counter table's read-multiplexer patch was chaotic on its placement
-  (`signoff-22`, `trial-28`), so the scratch route now runs up to 40
-  iterations (commit `12ff687`; `signoff-26` left 6 markers in 4,163 s),
-  and any ECO cell legalised into the patch upset its route again
-  (`signoff-26`'s first ECO round left 489 markers there), so the ECO stage
-  now places no new cell in it (commit `a31efa1`, `eco-8`). A partial
-  placement blockage (`trial-26`), routability-driven placement
-  (`trial-27`), the clock cells kept out of the patch (`signoff-24`) and a
-  global-route region adjustment over the patch (`trial-29`, which signed
-  off but for 21 data slews up to 286 ps) were rejected.
-- With 48 or 64 handlers the queue state (table 7) read 128 too many once
-  a tail pointer had wrapped and its head had not: the difference of the
-  pointers was formed at 8 bits. It is now formed at the pointers' own
-  width (RTL `e6a14ec`). The locked testbench's `errors` run failed on the
-  RTL before the mend (`bench-1`) and passes on the RTL and both netlists
-  after it (`function-1`, `signoff-27`).
-- `signoff-27` is the whole run of `e6a14ec`. Its scratch route was clean
-  at the 22nd value, and one ECO round of 30 cells routed clean. It signs
-  off with setup +21.45 ps and FF hold +4.07 ps, 39,744 cells other than
-  the registers and 6,751.2 um2 of cell area, but fails the trunk check on
-  one net. A second trunk route of the nets under the limit,
-  with M2 to M4 blocked around their pins, left that net at 85.7% and doubled the trunk route's markers (`trial-30`
-  to `trial-32`). It was not adopted: the second route in the same session
-  drew the same wire, so such a route needs a session of its own.
-- The route stage routes any trunk net under 90% on M5 to M7 again after
-  the trunk route, in a session of its own, with M2 to M4 also blocked in
-  the other nets' open pin tiles around it (commit `688560a`). On
-  `signoff-27`'s trunk database (`trial-33`) it took
-  `clock_trunk_net_clk_1_97` from 85.7% to 95.9%; the router touched 17
-  other trunk nets, and the lowest is 90.3%. `signoff-28`, the release
-  run of 1.4, is the first whole run with it.
-- `eco-9`, `main`'s ECO and later stages on a copy of `signoff-26`'s
-  threshold database, ends `SIGNOFF PASS rtt: 28 passed` with setup +5.09
-  ps, FF hold +4.03 ps, the slowest clock input at 50.6 ps, 40,591 cells
-  other than the registers (45,157) and 6,809.0 um2 of cell area (7,143.3);
-  power is 89.48 mW (89.54). It is a chain of stages on a copy, not one
-  run, so it is not a release; its scan check did not run
-  (`runs/closure-5.rst`, `runs/signoff-26.txt`).
+  gain; in `signoff-28` it has no marker to clear.
+- The scratch route runs up to 40 iterations, since the route of the
+  counter table's read-multiplexer patch is chaotic (commit `12ff687`;
+  `signoff-28` reaches 0 markers at its 23rd), and the ECO stage places no
+  new cell in that patch (commit `a31efa1`; `signoff-28`'s one ECO round
+  of 34 cells routes clean).
 
 Open:
 
@@ -206,9 +174,9 @@ Open:
   `make check-clock-slew` stands in within `make signoff`.
 - Margins are thin: FF hold +3.9 ps, the slowest clock input 6.3 ps under
   its limit, and the lowest trunk net 0.3 points over its limit in
-  `signoff-28` (setup +18.4 ps). A trunk net under the limit after the trunk
-  route is routed again, and the router may then move other trunk nets by a
-  few points (`trial-33`). The route stage's estimate of the worst
+  `signoff-28` (setup +18.4 ps). Routing a trunk net again moves other
+  trunk nets by a few points (`signoff-28`: 17 of them, by -0.6 to +2.9
+  points). The route stage's estimate of the worst
   setup paths is still optimistic in their clocks (rtt design, Timing
   correlation).
 - Router markers against the supply via stacks at x = 50.03 and 55.43 um
